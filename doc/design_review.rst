@@ -1,0 +1,190 @@
+==========================
+Plover-PFTAU design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Every finding below came with a failing
+case, and the specification carries each fix. Findings R1 to R11 are from the
+first review and R12 to R15 from the second. Tests are the testbench runs
+selected by ``+test=NAME``. None has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At 16 clusters region N's cone lanes use their seeds until cycle 84,
+       but region N + 1's seed rounds rewrite the seed registers from cycle
+       75. Lane 0 then sums region N's last neutrals around region N + 1's
+       seed, and tau 0 leaves with the wrong eta and phi. Holding region N + 1
+       back instead costs 56 cycles a region against 48.
+     - serious
+     - Each cone lane copies its seed's valid bit, eta, phi and radius, and
+       ``ISO_DR2``, at the region's first cone read and works on the copy.
+     - ``workload``, ``seeds``, with an assertion that a lane's copy holds
+       through its region
+     - not yet run
+   * - R2
+     - If the cone read only the candidates present, back to back, a region
+       with one track and 20 clusters would read neutral *j* at cycle 41 + j
+       but write it at 42 + j, and the lanes would sum stale words of region
+       N - 2.
+     - serious
+     - Fixed slots (track *i* in slot *i*, cluster *j* in slot 24 + j) read
+       on a fixed schedule from cycle 40, so a neutral slot is read
+       42 - CLUSTERS cycles after its write.
+     - ``sparse``, with the SRAM wrapper's assertion against a read and a
+       write of one address in one cycle
+     - not yet run
+   * - R3
+     - A core reset after 12 of a region's track words, with two cluster
+       regions buffered, clears both banks. The streams resume out of step,
+       and every later region pairs tracks and clusters of different
+       regions. The synchronizer also leaves ready high for a few edges after
+       ``rst_n`` falls.
+     - serious
+     - A core reset loses every region in flight, the regionizer and the tau
+       sorter are reset with the core and restart at a region boundary, and
+       the interface gives the exact edges of ready and valid.
+     - ``core_reset``, ``edges``
+     - not yet run
+   * - R4
+     - A write to ``LINK_WIN_LO`` ten cycles into a region changes the window
+       only of clusters loaded later. The result is neither the old nor the
+       new configuration, and the split moves with the synchronizer phase.
+     - serious
+     - Each region uses one whole configuration, copied by the link and seed
+       units at its start.
+     - ``config``
+     - not yet run
+   * - R5
+     - The outline was sized from the first synthesis at 16 clusters, but
+       ``CLUSTERS`` is set afterwards. At 20 clusters the frozen core starts
+       at 58% and at 12 at 47%. The 2:1 ratio was also applied to the core
+       rather than the die.
+     - serious
+     - Cells per cluster from two syntheses and growth from a trial
+       placement, then ``CLUSTERS`` set, a new synthesis, and a 2:1 die sized
+       for 53% from it, frozen with the RTL.
+     - CI floorplan check of utilization and aspect ratio on the placed
+       design
+     - not yet run
+   * - R6
+     - Every register resets through its D input and needs clock edges during
+       reset. A gate whose enable register starts at 0 passes no edge, and the
+       gated pipeline carries random valid bits and partial sums into the
+       first region.
+     - serious
+     - Every clock gate is held open while its domain is in reset, and a
+       reset lasts at least 4 cycles.
+     - ``core_reset`` on the placed netlist from random and all-ones start
+       states, and the four-state reset simulation
+     - not yet run
+   * - R7
+     - Full load is itself mostly gated (the link lanes work 16 cycles in
+       48). At the 90% floor, the ungated flops, the clock trunk and leakage
+       give 14 to 20% of full-load power at idle, against 15%.
+     - serious
+     - 97% of flops behind gates, per-entry gating of the cluster bank and
+       track staging, and each SRAM clock pin behind a gate driven by its
+       enable.
+     - ``workload``, ``partial`` and ``idle`` power on the first placed
+       netlist, with the ratios in that run's record
+     - not yet run
+   * - R8
+     - The latency table counted the cluster count twice and claimed 7
+       cycles of margin. The seed rounds set the cone start, so the latency
+       is 77 + CLUSTERS, which leaves 3 cycles at 12 clusters (89 against
+       92).
+     - minor
+     - The schedule gives every step as a function of ``CLUSTERS``, with the
+       margin at 12, 16 and 20.
+     - Latency figure of ``workload``, and the bound asserted in every run
+     - not yet run
+   * - R9
+     - Region N's neutral builder reads cluster entries while region N + 1
+       loads them, and both candidate RAMs are written in the same cycles for
+       a few cycles. Clearing every cluster-valid bit at a new start would
+       drop region N's last neutrals.
+     - minor
+     - Cluster entries are replaced one at a time in load order, the
+       accumulators clear on the first link pair, and each candidate RAM has
+       its own write counter.
+     - ``workload``, ``mixed``
+     - not yet run
+   * - R10
+     - The requester still holds ``cfg_req`` after a register-port reset cut
+       its access, so a write of 1 to clear ``STATUS`` is performed twice and
+       an overflow set in between is lost. A read cut by a core reset returns
+       the reset value.
+     - minor
+     - The interface states that such an access can be performed twice, that
+       a read cut by a core reset returns unspecified data, and that an
+       overflow set in the cycle of a clear stays set.
+     - ``cfg_reset``, ``core_reset``, each with an access in the first cycle
+       after the reset
+     - not yet run
+   * - R11
+     - With sparse M5 straps, a single 0.12 um strap over a 2 mW SRAM drops
+       about 39 mV against 21 mV (3% of 0.7 V). A strap pitch above the
+       macro's 8.2 um stripe length can miss a macro.
+     - minor
+     - Each SRAM gets its own grid of M5 and M6 straps at about 2 um and 4 um
+       pitch.
+     - Grid and IR checks of the sign-off run
+     - not yet run
+   * - R12
+     - The arrival rate was counted between region starts. With regions 48
+       cycles apart by their first words, a full region whose last track
+       comes at cycle 23 starts at 24, and a one-track region whose only word
+       comes at cycle 48 cannot start before 72. Its last tau word leaves 117
+       cycles after its last word, against 100.
+     - serious
+     - The arrival rate is defined by the spacing of successive regions' last
+       words, at least ``P`` cycles. Every region then starts one cycle after
+       its own last word and the latency stays 77 + CLUSTERS.
+     - ``mixed``, full and short regions alternating at that rate, with the
+       bound asserted
+     - not yet run
+   * - R13
+     - The plan had the reset synchronizers assert asynchronously and ready
+       fall at the first edge after ``rst_n`` falls. The kit's scan flops have
+       no asynchronous reset, so ready stays high for three edges, words are
+       taken that the plan said were refused, and a testbench written to the
+       plan fails.
+     - serious
+     - Both resets are synchronized on both edges in three stages and every
+       register resets synchronously. Ready, valid and acknowledge fall just
+       after the third edge after the reset input falls and can rise from the
+       third edge after it rises.
+     - ``core_reset``, ``cfg_reset``, ``edges``
+     - not yet run
+   * - R14
+     - ``cfg_req`` falls while a short core reset holds the done level low.
+       The port sees done low and returns to idle at once. The core leaves
+       reset with the old request still high in its synchronizer, performs
+       it again and raises done, and that stale done acknowledges the next
+       request with the previous read data.
+     - serious
+     - ``cfg_ack`` stays high until ``cfg_req`` falls and the request level
+       has been low for four ``cfg_clk`` cycles with the done level low.
+     - ``core_reset``, with short resets placed across a register handshake,
+       and ``edges``
+     - not yet run
+   * - R15
+     - The distance had no operand order, and the 6-bit clamp is not
+       symmetric. With ``ISO_DR2`` = 1000, a seed at eta 0 and a candidate at
+       eta 40 give 961 (isolation) as candidate minus seed, but 1024 (not
+       counted) the other way, so the RTL and the model can differ.
+     - serious
+     - The order is fixed: track minus cluster for linking, list entry minus
+       seed for seed exclusion, and candidate minus seed for the cone lanes.
+     - ``operand``, at +40 and -40 against a limit of 1000 in each of the
+       three uses
+     - not yet run
