@@ -1,0 +1,75 @@
+# Layout settings by stage
+
+# Libraries
+set vt_tags {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macro_master fakeregfile_64x64
+set supply_nets {VDD VSS}
+
+# Floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.53
+set die_aspect 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set macro_edge_gap 14.0
+set row_height 0.27
+set site_width 0.054
+# Room for hold buffers beside every SRAM pin edge, about five buffers an input
+set pin_edge_strip 3.0
+
+# Pins, positions in um on a 170 um wide die, scaled to the real width
+set pin_scale_width 170.0
+set south_groups {
+  trk {10 55}
+  clu {60 105}
+  tau {115 160}
+}
+set north_groups {
+  cfg {0.02 0.45}
+  clock {0.46 0.54}
+  scan {0.55 0.98}
+}
+set north_clock_pins {clk rst_n cfg_rst_n}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+set power_layers {M8 M9}
+set pin_top_supply_layer M9
+set global_route_adjustment 0.25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.096 21.6 2.0}
+set m8_strap {1.6 1.0 21.6 4.0}
+set m9_strap {1.6 1.0 21.6 8.0}
+set macro_m5_strap {0.12 0.072 2.16 0.5}
+set macro_m6_strap {0.288 0.096 4.32 0.7}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set asynchronous_inputs {rst_n cfg_rst_n}
+set clock_ports {clk cfg_clk}
+
+# Placement
+set place_density 0.60
+set place_seed 1
