@@ -1,0 +1,140 @@
+# pftau build: synthesis, layout, equivalence and sign-off
+# The tool commands and their options live in tools/tools.mk.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := pftau
+BUILD := build/$(TOP)
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+# Sources
+RTL := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Slow-corner libraries, one file a cell group and threshold voltage. The SLVT share is held
+# to 32% of the cells, so SLVT joins only by choice (make synth VTS="RVT LVT SLVT").
+VTS ?= RVT LVT
+CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
+SS_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Every threshold voltage, for netlists whose repairs may take any of them
+ALL_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+.PHONY: all synth floorplan place cts route final equiv checks early bench ci signoff clean FORCE
+all: synth
+
+# Content stamps
+# A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they
+# change, so a step reruns on a change of content and never on a new date alone.
+HASH := sha256sum
+define refresh
+	@mkdir -p $(dir $(1))
+	@{ $(HASH) $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+SYNTH_NETLIST := $(BUILD)/synth.v
+SYNTH_STAGES := $(BUILD)/synth_stages
+SYNTH_SUMMARY := $(BUILD)/synth.summary
+SYNTH_INPUTS = $(RTL) $(SDC_FILES) $(SYNTH_SCRIPTS) tools/tools.mk $(SS_LIBS) $(MACRO_LIBS)
+
+export SYNTH_TOP := $(TOP)
+export SYNTH_RTL := $(RTL)
+export SYNTH_LIBS := $(SS_LIBS)
+export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+export SYNTH_SDC := $(SDC_FUNC)
+export SYNTH_NETLIST SYNTH_STAGES SYNTH_SUMMARY
+export EQUIV_LIBS := $(ALL_SS_LIBS) $(MACRO_LIBS)
+
+$(BUILD)/synth.stamp: FORCE
+	$(call refresh,$@,$(SYNTH_INPUTS),$(VTS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	rm -rf $(SYNTH_STAGES) $(SYNTH_SUMMARY)
+	$(SYNTH_CMD) $(BUILD)/synth.log
+	cat $(SYNTH_SUMMARY)
+
+$(SYNTH_STAGES)/ladder.txt $(SYNTH_SUMMARY): $(SYNTH_NETLIST)
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+# Each stage is one session of the router's shell on flow/STAGE.tcl, which reads the previous
+# stage's database from BUILD_DIR and writes its own there.
+export DESIGN := $(TOP)
+export BUILD_DIR := $(BUILD)
+export PLATFORM_DIR LIB_DIR SDC_FUNC SDC_SHIFT
+FLOW_COMMON = $(wildcard flow/setup.tcl flow/settings.tcl) $(SDC_FILES)
+
+define stage
+$(BUILD)/$(2).stamp: FORCE $(3)
+	$$(call refresh,$$@,$(3) $$(wildcard flow/$(1).tcl) $$(FLOW_COMMON),$(1))
+
+$(BUILD)/$(2).odb: $(BUILD)/$(2).stamp
+	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing" >&2; exit 1; }
+	$$(PNR) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(2).log
+
+$(1): $(BUILD)/$(2).odb
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,place,3_place,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,cts,4_cts,$(BUILD)/3_place.odb))
+$(eval $(call stage,route,5_route,$(BUILD)/4_cts.odb))
+$(eval $(call stage,final,6_final,$(BUILD)/5_route.odb))
+
+$(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.odb
+$(BUILD)/3_place.v $(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+# Equivalence
+# CI proves the last netlist of its flow, the placed one, or the synthesized one while the
+# layout has no placement script.
+EQUIV_NETLIST ?= $(if $(wildcard flow/place.tcl),$(BUILD)/3_place.v,$(SYNTH_NETLIST))
+
+$(BUILD)/equiv.stamp: FORCE $(EQUIV_NETLIST) $(SYNTH_STAGES)/ladder.txt
+	$(call refresh,$@,$(EQUIV_NETLIST) $(RTL) $(ALL_SS_LIBS) $(MACRO_LIBS) $(EQUIV_SCRIPTS) tools/tools.mk,$(EQUIV_NETLIST))
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv.stamp
+	rm -f $@
+	$(EQUIV_CMD) $(EQUIV_NETLIST) $(BUILD)/equiv
+	touch $@
+
+equiv: $(BUILD)/equiv/pass
+
+# Floorplan, scan, threshold-voltage and clock-gating targets on the placed design
+OPENROAD := openroad -exit -no_splash
+
+checks: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
+	$(OPENROAD) checks/floorplan_check.tcl
+	VT_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/vt_share.tcl
+	GATING_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/gating.tcl
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_INPUT ?= $(if $(wildcard flow/place.tcl),$(BUILD)/3_place.def,$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench equiv checks early
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
