@@ -121,20 +121,57 @@ checks: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 	VT_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/vt_share.tcl
 	GATING_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/gating.tcl
 
+# The floorplan check must fail on a placement with a moved pin
+checks-test: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def power-checks-test
+	FLOORPLAN_CHECK_SELFTEST=1 $(OPENROAD) checks/floorplan_check.tcl
+
+include tools/power.mk
+include tools/dft.mk
+
+# Scan shift and four-state simulations
+DFT_NETLIST ?= $(BUILD)/3_place.v
+DFT_DIR := $(BUILD)/dft
+DFT_CELLS := $(DFT_DIR)/cells/cells.f
+DFT_MACRO_MODEL := tb/fakeregfile_64x64.sv
+DFT_CASES := $(sort $(wildcard tests/cases/scan_*.tcl tests/cases/xprop_*.tcl))
+export DFT_TIMEOUT := 60
+
+.PHONY: scan xprop dft-cases dft checks-test
+
+$(DFT_CELLS): tests/scan/cell_models.tcl
+	tests/scan/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)
+
+scan: $(DFT_NETLIST) $(DFT_CELLS)
+	tests/scan/scan_check.tcl $(DFT_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODEL) $(DFT_DIR)/scan
+
+xprop: $(DFT_NETLIST) $(DFT_CELLS)
+	tests/xprop/xprop_check.tcl $(DFT_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODEL) $(DFT_DIR)/xprop
+
+dft-cases: $(DFT_NETLIST) $(DFT_CELLS)
+	tests/scan/run_cases.tcl $(DFT_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODEL) $(DFT_DIR)/cases $(DFT_CASES)
+
+dft: scan xprop dft-cases
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(if $(wildcard flow/place.tcl),$(BUILD)/3_place.def,$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+BENCH_CHECKS ?= lock,design,bench
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
-ci: bench equiv checks early
+# CI: the bench, the flow through global placement, equivalence of the placed netlist, the
+# floorplan and scan checks with their bad inputs, and the early constraint run
+ci: bench equiv checks checks-test dft early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) power-checks POWER_STAGE=6_final
+	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
 
 clean:
 	rm -rf $(BUILD)
