@@ -162,9 +162,19 @@ module pftau_cand
 
   assign unused_bits = ^{read_word[0][63:CAND_BITS], read_word[1][63:CAND_BITS]};
 
+  // Assertions judge only once a reset has acted, since registers start random
+  localparam logic [7:0] ARMED = 8'hA5;
+  logic [7:0] armed_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_code <= ARMED;
+    end
+  end
+
   // One write a bank a cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && armed_code == ARMED) begin
       assert (!(charged_select[0] && neutral_select[0])) else $error("charged and neutral write to bank 0");
       assert (!(charged_select[1] && neutral_select[1])) else $error("charged and neutral write to bank 1");
     end

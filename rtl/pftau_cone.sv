@@ -376,6 +376,16 @@ module pftau_cone
 
   assign tau_wr_data = {{(64-TAU_BITS){1'b0}}, tau_word};
 
+  // Assertions judge only once a reset has acted, since registers start random
+  localparam logic [7:0] ARMED = 8'hA5;
+  logic [7:0] armed_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_code <= ARMED;
+    end
+  end
+
   // Seed copy of every lane holds from its first use to its tau word
   logic lane_hold;
 
@@ -383,7 +393,7 @@ module pftau_cone
 
   for (genvar k = 0; k < SEEDS; k++) begin : g_check
     a_seed_copy_stable : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst || armed_code != ARMED)
       lane_hold && !read_first |=> $stable({lane_valid[k], lane_eta[k], lane_phi[k], lane_radius[k], iso_copy})
     );
   end

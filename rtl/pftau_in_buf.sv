@@ -242,9 +242,19 @@ module pftau_in_buf
 
   assign unused_bits = ^{in_data[WORD_NULL_BIT-1:OBJECT_BITS], read_word[63:OBJECT_BITS]};
 
+  // Assertions judge only once a reset has acted, since registers start random
+  localparam logic [7:0] ARMED = 8'hA5;
+  logic [7:0] armed_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_code <= ARMED;
+    end
+  end
+
   // Starts only come for a complete bank
   always_ff @(posedge clk) begin
-    if (!rst && start) begin
+    if (!rst && armed_code == ARMED && start) begin
       assert (full[read_bank]) else $error("start without a complete region");
     end
   end

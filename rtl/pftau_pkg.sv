@@ -3,7 +3,7 @@ package pftau_pkg;
 
   // Sizing
   localparam int TRACKS = 24;
-  localparam int CLUSTERS = 16;
+  localparam int CLUSTERS = 20;
   localparam int SEEDS = 6;
   localparam int SLOTS = TRACKS + CLUSTERS;
   localparam int PERIOD = TRACKS + CLUSTERS + 8;

@@ -43,9 +43,19 @@ module pftau_sram_64x64 (
     .wmask_in  ({64{1'b1}})
   );
 
+  // Assertions judge only once a reset has acted, since registers start random
+  localparam logic [7:0] ARMED = 8'hA5;
+  logic [7:0] armed_code;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_code <= ARMED;
+    end
+  end
+
   // One address is never read and written in the same cycle
   always_ff @(posedge clk) begin
-    if (!rst && ren && wen) begin
+    if (!rst && armed_code == ARMED && ren && wen) begin
       assert (raddr != waddr) else $error("read and write of address %0d in one cycle", raddr);
     end
   end
