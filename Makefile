@@ -80,7 +80,7 @@ FLOW_COMMON = $(wildcard flow/setup.tcl flow/settings.tcl) $(SDC_FILES)
 
 define stage
 $(BUILD)/$(2).stamp: FORCE $(3)
-	$$(call refresh,$$@,$(3) $$(wildcard flow/$(1).tcl) $$(FLOW_COMMON),$(1))
+	$$(call refresh,$$@,$(3) $$(wildcard flow/$(1).tcl $(4)) $$(FLOW_COMMON),$(1))
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).stamp
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing" >&2; exit 1; }
@@ -89,11 +89,11 @@ $(BUILD)/$(2).odb: $(BUILD)/$(2).stamp
 $(1): $(BUILD)/$(2).odb
 endef
 
-$(eval $(call stage,floorplan,2_floorplan,$(SYNTH_NETLIST)))
-$(eval $(call stage,place,3_place,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,floorplan,2_floorplan,$(SYNTH_NETLIST),flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call stage,place,3_place,$(BUILD)/2_floorplan.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,cts,4_cts,$(BUILD)/3_place.odb))
 $(eval $(call stage,route,5_route,$(BUILD)/4_cts.odb))
-$(eval $(call stage,final,6_final,$(BUILD)/5_route.odb))
+$(eval $(call stage,final,6_final,$(BUILD)/5_route.odb,flow/eco.tcl flow/gds_merge.py flow/image.tcl))
 
 $(BUILD)/2_floorplan.def: $(BUILD)/2_floorplan.odb
 $(BUILD)/3_place.v $(BUILD)/3_place.def: $(BUILD)/3_place.odb

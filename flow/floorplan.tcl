@@ -93,11 +93,15 @@ set pair_x [snap [expr {$core_lx + 0.5 * $core_width}] $site_width]
 
 # Input buffers flush west with pins east, the tau FIFO flush east with pins west
 # Each column of two is flush with the south and north edges, as the core is too short to keep 14 um on both sides
+# Pins on the M4 track grid (offset 0.012, pitch 0.048)
+proc track_up {y} { expr {0.012 + ceil(($y - 0.012) / 0.048 - 1e-9) * 0.048 - 0.012} }
+proc track_down {y} { expr {0.012 + floor(($y - 0.012) / 0.048 + 1e-9) * 0.048 - 0.012} }
+set core_ly [track_up $core_ly]
 set placements [list \
   [macro_named *u_trk_buf*] [list $core_lx $core_ly] MY \
-  [macro_named *u_clu_buf*] [list $core_lx [expr {$core_uy - $macro_height}]] MY \
+  [macro_named *u_clu_buf*] [list $core_lx [track_down [expr {$core_uy - $macro_height}]]] MY \
   [macro_named *u_cand*u_ram1*] [list $pair_x $core_ly] MY \
-  [macro_named *u_cand*u_ram0*] [list $pair_x [expr {$core_uy - $macro_height}]] MY \
+  [macro_named *u_cand*u_ram0*] [list $pair_x [track_down [expr {$core_uy - $macro_height}]]] MY \
   [macro_named *u_tau_out*] [list [expr {$core_ux - $macro_width}] $core_ly] R0]
 foreach {name location orientation} $placements {
   place_macro -macro_name $name -location $location -orientation $orientation -exact

@@ -14,8 +14,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -density $place_density -random_seed $place_seed -timing_driven -incremental
 
 # Repair and legalize
+buffer_ports
 estimate_parasitics -placement
+# scan_en is constant in both modes, but its tree's slew counts at sign-off
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement
 check_supplies

@@ -73,3 +73,31 @@ set clock_ports {clk cfg_clk}
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Clock tree
+# LVT buffers of the x12 class, timed with the clock wires on M5 (set_flow_rc)
+set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 25
+set cts_max_slew 60
+
+# Timing repair after the tree and on the routed design
+# Extraction at sign-off reads slews a few percent above the placement estimate
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 10
+# A small hold margin: the register files' 50 ps hold is in their Liberty, and a wider margin pads
+# every scan shift path that crosses between clock gates
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_end_iteration 64
+set route_seed 1
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# GDS and picture
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds_files [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+set image_width 2000
