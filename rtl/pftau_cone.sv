@@ -55,11 +55,30 @@ module pftau_cone
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reading <= 1'b0;
+      rd_en <= 1'b0;
+    end else begin
+      reading <= next_reading;
+      rd_en <= next_reading & next_present;
+    end
+  end
+
+  // Schedule counters, clocked from the start pulse to the last read
+  logic schedule_clk;
+
+  pftau_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (start | (lead_count != '0) | reading),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    if (rst) begin
       lead_count <= '0;
       next_parity <= 1'b0;
-      reading <= 1'b0;
       read_slot <= '0;
-      rd_en <= 1'b0;
       rd_bank <= 1'b0;
       rd_addr <= '0;
     end else begin
@@ -77,12 +96,10 @@ module pftau_cone
         rd_bank <= ~next_parity;
       end
 
-      reading <= next_reading;
       if (next_reading) begin
         read_slot <= next_slot;
         rd_addr <= next_slot;
       end
-      rd_en <= next_reading & next_present;
     end
   end
 
@@ -118,7 +135,7 @@ module pftau_cone
   logic add_valid;
   logic add_first;
   logic add_last;
-  logic lane_window;
+  logic add_present;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,7 +154,7 @@ module pftau_cone
       add_valid <= 1'b0;
       add_first <= 1'b0;
       add_last <= 1'b0;
-      lane_window <= 1'b0;
+      add_present <= 1'b0;
     end else begin
       read_valid <= reading;
       read_first <= reading & (read_slot == '0);
@@ -154,7 +171,7 @@ module pftau_cone
       add_valid <= distance_valid;
       add_first <= distance_first;
       add_last <= distance_last;
-      lane_window <= read_valid | cast_valid | distance_valid;
+      add_present <= distance_present;
     end
   end
 
@@ -178,21 +195,33 @@ module pftau_cone
     cast_phi <= rd_data[33:24];
   end
 
-  // Shared pT delay to the accumulators
-  logic               pipe_clk;
+  // Shared pT delay to the accumulators, moving only with a present candidate
+  logic               distance_pt_clk;
+  logic               add_pt_clk;
   logic [PT_BITS-1:0] distance_pt;
   logic [PT_BITS-1:0] add_pt;
 
-  pftau_clock_gate u_pipe_gate (
+  pftau_clock_gate u_distance_pt_gate (
     .clk         (clk),
-    .enable      (lane_window),
+    .enable      (cast_present),
     .reset       (rst),
     .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
+    .gated_clk   (distance_pt_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  pftau_clock_gate u_add_pt_gate (
+    .clk         (clk),
+    .enable      (distance_present),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (add_pt_clk)
+  );
+
+  always_ff @(posedge distance_pt_clk) begin
     distance_pt <= cast_pt;
+  end
+
+  always_ff @(posedge add_pt_clk) begin
     add_pt <= distance_pt;
   end
 
@@ -260,10 +289,11 @@ module pftau_cone
       radius <= seed_radius[k];
     end
 
-    // Lane stages run only for a valid seed
+    // Lane stages run only for a present candidate and a valid seed. The sums are
+    // clocked on the first slot, to load, and on a candidate inside one of the windows.
     pftau_clock_gate u_distance_gate (
       .clk         (clk),
-      .enable      (cast_valid & valid),
+      .enable      (cast_present & valid),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (distance_clk)
@@ -271,7 +301,7 @@ module pftau_cone
 
     pftau_clock_gate u_window_gate (
       .clk         (clk),
-      .enable      (distance_valid & valid),
+      .enable      (distance_present & valid),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
@@ -279,7 +309,7 @@ module pftau_cone
 
     pftau_clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      (add_valid & valid),
+      .enable      (valid & (add_first | (add_present & (in_signal | in_iso)))),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (sum_clk)
@@ -308,13 +338,14 @@ module pftau_cone
     assign distance = {1'b0, eta_square} + {1'b0, phi_square};
 
     always_ff @(posedge window_clk) begin
-      in_signal <= distance_present & (distance <= radius);
-      in_iso <= distance_present & (distance > radius) & (distance <= iso_copy);
+      in_signal <= (distance <= radius);
+      in_iso <= (distance > radius) & (distance <= iso_copy);
     end
 
     // Saturating accumulators, loaded on the first slot
-    assign signal_add = in_signal ? add_pt : '0;
-    assign iso_add = in_iso ? add_pt : '0;
+    // The window bits are only fresh for a present candidate, so they are qualified here.
+    assign signal_add = (add_present & in_signal) ? add_pt : '0;
+    assign iso_add = (add_present & in_iso) ? add_pt : '0;
     assign signal_total = add_first ? {1'b0, 2'b00, signal_add} : {1'b0, signal} + {3'b000, signal_add};
     assign iso_total = add_first ? {1'b0, 2'b00, iso_add} : {1'b0, iso} + {3'b000, iso_add};
 
@@ -389,7 +420,7 @@ module pftau_cone
   // Seed copy of every lane holds from its first use to its tau word
   logic lane_hold;
 
-  assign lane_hold = lane_window | emitting;
+  assign lane_hold = cast_valid | distance_valid | add_valid | emitting;
 
   for (genvar k = 0; k < SEEDS; k++) begin : g_check
     a_seed_copy_stable : assert property (

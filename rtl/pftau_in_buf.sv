@@ -84,23 +84,21 @@ module pftau_in_buf
   assign read_bank_next = read_bank ^ start;
 
   // Port stage and bank control
-  logic                  store_reg;
-  logic [5:0]            store_address;
-  logic                  overflow_reg;
+  logic store;
+  logic store_reg;
+  logic overflow_reg;
+
+  assign store = is_object & has_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_reg <= 1'b1;
       write_bank <= 1'b0;
       read_bank <= 1'b0;
-      play_bank <= 1'b0;
       full <= '0;
-      fill_count[0] <= '0;
-      fill_count[1] <= '0;
       region_open <= 1'b0;
       waiting_reg <= 1'b0;
       store_reg <= 1'b0;
-      store_address <= '0;
       overflow_reg <= 1'b0;
     end else begin
       full <= full_next;
@@ -113,15 +111,29 @@ module pftau_in_buf
         region_open <= ~in_last;
       end
 
-      store_reg <= is_object & has_room;
+      store_reg <= store;
       overflow_reg <= is_object & ~has_room;
-      store_address <= {write_bank, fill_count[write_bank]};
-      if (is_object && has_room) begin
-        fill_count[write_bank] <= fill_count[write_bank] + 1'b1;
-      end
+    end
+  end
 
-      if (start) begin
-        play_bank <= read_bank;
+  // Fill counts, moved by an accepted word or the end of a play-out
+  logic fill_clk;
+
+  pftau_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (accept | read_done),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (rst) begin
+      fill_count[0] <= '0;
+      fill_count[1] <= '0;
+    end else begin
+      if (store) begin
+        fill_count[write_bank] <= fill_count[write_bank] + 1'b1;
       end
 
       // A bank is emptied as its play-out ends
@@ -131,22 +143,27 @@ module pftau_in_buf
     end
   end
 
-  // Port data
+  // Port data and store address, clocked only for a word that is stored
+  // The data is masked with the neighbour's valid, because idle words on the bus would
+  // otherwise toggle the master latches of the stopped flops.
   logic                   port_clk;
+  logic [OBJECT_BITS-1:0] port_data;
   logic [OBJECT_BITS-1:0] port_word;
+  logic [5:0]             store_address;
 
-  // The gate takes the neighbour's valid, which arrives by mid-cycle, so the
-  // port word is not clocked in idle cycles while ready is high
+  assign port_data = in_data[OBJECT_BITS-1:0] & {OBJECT_BITS{in_valid}};
+
   pftau_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (in_valid & ready_reg),
+    .enable      (store),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    port_word <= in_data[OBJECT_BITS-1:0];
+    port_word <= port_data;
+    store_address <= {write_bank, fill_count[write_bank]};
   end
 
   // The word just accepted with last already makes its bank ready. The start
@@ -179,18 +196,39 @@ module pftau_in_buf
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 1'b0;
-      read_index <= '0;
       fetch_valid <= 1'b0;
-      fetch_index <= '0;
     end else begin
       fetch_valid <= read_enable;
-      fetch_index <= read_index;
       if (start) begin
         read_enable <= fill_count[read_bank] != '0;
-        read_index <= '0;
       end else if (read_done) begin
         read_enable <= 1'b0;
-      end else if (read_enable) begin
+      end
+    end
+  end
+
+  // Play-out indices, clocked from the start pulse to the last read
+  logic play_clk;
+
+  pftau_clock_gate u_play_gate (
+    .clk         (clk),
+    .enable      (start | read_enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (play_clk)
+  );
+
+  always_ff @(posedge play_clk) begin
+    if (rst) begin
+      play_bank <= 1'b0;
+      read_index <= '0;
+      fetch_index <= '0;
+    end else begin
+      fetch_index <= read_index;
+      if (start) begin
+        play_bank <= read_bank;
+        read_index <= '0;
+      end else if (read_enable && !read_done) begin
         read_index <= read_index + 1'b1;
       end
     end

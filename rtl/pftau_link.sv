@@ -65,6 +65,9 @@ module pftau_link
   endfunction
 
   // Region timer and counters
+  // The counters move only between the start pulse and the neutral arm, so their gate
+  // follows the timer, the pair loads and the two streams.
+  logic                  count_clk;
   logic [TIMER_BITS-1:0] timer;
   logic                  pair_load;
   logic [PAIR_BITS-1:0]  pair_index;
@@ -72,14 +75,20 @@ module pftau_link
   logic [INDEX_BITS-1:0] clu_count;
   logic                  neutral_arm;
 
-  always_ff @(posedge clk) begin
+  pftau_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start | (timer != '0) | pair_load | trk_valid | clu_valid),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       timer <= '0;
-      pair_load <= 1'b0;
       pair_index <= '0;
       trk_count <= '0;
       clu_count <= '0;
-      neutral_arm <= 1'b0;
     end else begin
       if (start) begin
         timer <= TIMER_BITS'(1);
@@ -88,9 +97,6 @@ module pftau_link
       end else if (timer != '0) begin
         timer <= timer + 1'b1;
       end
-
-      pair_load <= (timer >= PAIR_LOAD_FIRST) && (timer <= PAIR_LOAD_LAST);
-      neutral_arm <= (timer == NEUTRAL_ARM);
 
       if (start) begin
         pair_index <= '0;
@@ -109,6 +115,25 @@ module pftau_link
       end else if (clu_valid) begin
         clu_count <= clu_count + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_load <= 1'b0;
+      neutral_arm <= 1'b0;
+    end else begin
+      pair_load <= (timer >= PAIR_LOAD_FIRST) && (timer <= PAIR_LOAD_LAST);
+      neutral_arm <= (timer == NEUTRAL_ARM);
+    end
+  end
+
+  // Cluster lanes in use this region
+  logic [CLUSTERS-1:0] lane_present;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      lane_present[c] = (clu_count > INDEX_BITS'(c));
     end
   end
 
@@ -253,7 +278,66 @@ module pftau_link
     assign stage_phi[i] = phi_q;
   end
 
+  // Track pair register
+  // A track that is on the play-out stream in the cycle of its pair load is taken from the stream, because at
+  // 12 clusters track 23 arrives in the same cycle in which pair 11 is loaded.
+  logic                  pair_clk;
+  logic [INDEX_BITS-1:0] even_index;
+  logic [INDEX_BITS-1:0] odd_index;
+  logic                  even_bypass;
+  logic                  odd_bypass;
+  logic                  pair_has_track;
+  logic [PT_BITS-1:0]    staged_pt      [2];
+  logic [COORD_BITS-1:0] staged_eta     [2];
+  logic [COORD_BITS-1:0] staged_phi     [2];
+  logic [PT_BITS-1:0]    pair_pt      [2];
+  logic [COORD_BITS-1:0] pair_eta     [2];
+  logic [COORD_BITS-1:0] pair_phi     [2];
+  logic                  pair_present [2];
+
+  assign even_index = {pair_index, 1'b0};
+  assign odd_index = {pair_index, 1'b1};
+  assign even_bypass = trk_valid && (trk_index == even_index);
+  assign odd_bypass = trk_valid && (trk_index == odd_index);
+  assign pair_has_track = even_bypass || (trk_count > even_index);
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      staged_pt[t] = '0;
+      staged_eta[t] = '0;
+      staged_phi[t] = '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        if (pair_index == PAIR_BITS'(p)) begin
+          staged_pt[t] = stage_pt[2*p+t];
+          staged_eta[t] = stage_eta[2*p+t];
+          staged_phi[t] = stage_phi[2*p+t];
+        end
+      end
+    end
+  end
+
+  pftau_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load & pair_has_track),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_pt[0] <= even_bypass ? trk_pt : staged_pt[0];
+    pair_eta[0] <= even_bypass ? trk_eta : staged_eta[0];
+    pair_phi[0] <= even_bypass ? trk_phi : staged_phi[0];
+    pair_present[0] <= even_bypass || (trk_count > even_index);
+    pair_pt[1] <= odd_bypass ? trk_pt : staged_pt[1];
+    pair_eta[1] <= odd_bypass ? trk_eta : staged_eta[1];
+    pair_phi[1] <= odd_bypass ? trk_phi : staged_phi[1];
+    pair_present[1] <= odd_bypass || (trk_count > odd_index);
+  end
+
   // Stage valid bits
+  // A valid bit marks a pair with at least one present track. The first-pair bit runs for
+  // every region, because the accumulators must be cleared even when no track came.
   logic pair_valid;
   logic pair_first;
   logic s1_valid;
@@ -278,7 +362,7 @@ module pftau_link
       s4_valid <= 1'b0;
       s4_first <= 1'b0;
     end else begin
-      pair_valid <= pair_load;
+      pair_valid <= pair_load && pair_has_track;
       pair_first <= pair_load && (pair_index == '0);
       s1_valid <= pair_valid;
       s1_first <= pair_first;
@@ -291,61 +375,6 @@ module pftau_link
     end
   end
 
-  // Track pair register
-  // A track that is on the play-out stream in the cycle of its pair load is taken from the stream, because at
-  // 12 clusters track 23 arrives in the same cycle in which pair 11 is loaded.
-  logic                  pair_clk;
-  logic [INDEX_BITS-1:0] even_index;
-  logic [INDEX_BITS-1:0] odd_index;
-  logic                  even_bypass;
-  logic                  odd_bypass;
-  logic [PT_BITS-1:0]    staged_pt      [2];
-  logic [COORD_BITS-1:0] staged_eta     [2];
-  logic [COORD_BITS-1:0] staged_phi     [2];
-  logic [PT_BITS-1:0]    pair_pt      [2];
-  logic [COORD_BITS-1:0] pair_eta     [2];
-  logic [COORD_BITS-1:0] pair_phi     [2];
-  logic                  pair_present [2];
-
-  assign even_index = {pair_index, 1'b0};
-  assign odd_index = {pair_index, 1'b1};
-  assign even_bypass = trk_valid && (trk_index == even_index);
-  assign odd_bypass = trk_valid && (trk_index == odd_index);
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      staged_pt[t] = '0;
-      staged_eta[t] = '0;
-      staged_phi[t] = '0;
-      for (int p = 0; p < PAIRS; p++) begin
-        if (pair_index == PAIR_BITS'(p)) begin
-          staged_pt[t] = stage_pt[2*p+t];
-          staged_eta[t] = stage_eta[2*p+t];
-          staged_phi[t] = stage_phi[2*p+t];
-        end
-      end
-    end
-  end
-
-  pftau_clock_gate u_pair_gate (
-    .clk         (clk),
-    .enable      (pair_load),
-    .reset       (rst),
-    .test_enable (scan_en),
-    .gated_clk   (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    pair_pt[0] <= even_bypass ? trk_pt : staged_pt[0];
-    pair_eta[0] <= even_bypass ? trk_eta : staged_eta[0];
-    pair_phi[0] <= even_bypass ? trk_phi : staged_phi[0];
-    pair_present[0] <= even_bypass || (trk_count > even_index);
-    pair_pt[1] <= odd_bypass ? trk_pt : staged_pt[1];
-    pair_eta[1] <= odd_bypass ? trk_eta : staged_eta[1];
-    pair_phi[1] <= odd_bypass ? trk_phi : staged_phi[1];
-    pair_present[1] <= odd_bypass || (trk_count > odd_index);
-  end
-
   // Stage 1: magnitudes of the saturated differences and pT window, per cluster lane pair
   logic [SAT_BITS-1:0] s1_eta [2][CLUSTERS];
   logic [SAT_BITS-1:0] s1_phi [2][CLUSTERS];
@@ -353,7 +382,6 @@ module pftau_link
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_stage1
     logic                lane_clk;
-    logic                cluster_present;
     logic [COORD_BITS:0] eta_diff [2];
     logic [COORD_BITS:0] phi_diff [2];
     logic [SAT_BITS-1:0] eta_sat  [2];
@@ -362,8 +390,6 @@ module pftau_link
     logic [SAT_BITS-1:0] eta_q    [2];
     logic [SAT_BITS-1:0] phi_q    [2];
     logic                ok_q     [2];
-
-    assign cluster_present = (clu_count > INDEX_BITS'(c));
 
     for (genvar t = 0; t < 2; t++) begin : g_track
       assign eta_diff[t] = {pair_eta[t][COORD_BITS-1], pair_eta[t]} - {bank_eta[c][COORD_BITS-1], bank_eta[c]};
@@ -375,7 +401,7 @@ module pftau_link
 
     pftau_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pair_valid),
+      .enable      (pair_valid & lane_present[c]),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
@@ -385,7 +411,7 @@ module pftau_link
       for (int t = 0; t < 2; t++) begin
         eta_q[t] <= eta_sat[t];
         phi_q[t] <= phi_sat[t];
-        ok_q[t] <= window[t] && pair_present[t] && cluster_present;
+        ok_q[t] <= window[t] && pair_present[t];
       end
     end
 
@@ -398,6 +424,8 @@ module pftau_link
 
   // Stage 2: squared distance and link qualification, an unqualified lane gets the key NO_LINK
   // The limit test subtracts both squares from the limit so that it does not wait for the sum.
+  // A lane without a cluster is clocked once, on the first pair, to load NO_LINK, and then
+  // holds it through the region while its first stage stays stopped.
   logic [DR2_BITS-1:0] s2_key [2][CLUSTERS];
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_stage2
@@ -414,12 +442,12 @@ module pftau_link
       assign phi_square[t] = SQUARE_BITS'(s1_phi[t][c]) * SQUARE_BITS'(s1_phi[t][c]);
       assign dr2[t] = {1'b0, eta_square[t]} + {1'b0, phi_square[t]};
       assign margin[t] = {1'b0, config_dr2_max} - {2'b0, eta_square[t]} - {2'b0, phi_square[t]};
-      assign qualified[t] = s1_ok[t][c] && !margin[t][DR2_BITS];
+      assign qualified[t] = s1_ok[t][c] && lane_present[c] && !margin[t][DR2_BITS];
     end
 
     pftau_clock_gate u_gate (
       .clk         (clk),
-      .enable      (s1_valid),
+      .enable      (s1_valid & (lane_present[c] | s1_first)),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
@@ -559,6 +587,7 @@ module pftau_link
   end
 
   // Stage 5: per-cluster accumulators, loaded instead of added on the first pair
+  // The win bits are only fresh for a valid pair, so they are qualified here.
   logic [PT_BITS-1:0] accumulator [CLUSTERS];
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_accumulator
@@ -570,13 +599,13 @@ module pftau_link
     logic [PT_BITS-1:0] sum_q;
 
     assign base = s4_first ? '0 : sum_q;
-    assign even_pt = s4_win[0][c] ? s4_pt[0] : '0;
-    assign odd_pt = s4_win[1][c] ? s4_pt[1] : '0;
+    assign even_pt = (s4_valid && s4_win[0][c]) ? s4_pt[0] : '0;
+    assign odd_pt = (s4_valid && s4_win[1][c]) ? s4_pt[1] : '0;
     assign sum = (PT_BITS+2)'(base) + (PT_BITS+2)'(even_pt) + (PT_BITS+2)'(odd_pt);
 
     pftau_clock_gate u_gate (
       .clk         (clk),
-      .enable      (s4_valid & (s4_first | s4_win[0][c] | s4_win[1][c])),
+      .enable      (s4_first | (s4_valid & (s4_win[0][c] | s4_win[1][c]))),
       .reset       (rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -590,6 +619,7 @@ module pftau_link
   end
 
   // Neutral read-out control
+  logic                  read_clk;
   logic                  neutral_run;
   logic [ENTRY_BITS-1:0] neutral_index;
   logic [INDEX_BITS-1:0] neutral_count;
@@ -597,19 +627,34 @@ module pftau_link
   always_ff @(posedge clk) begin
     if (rst) begin
       neutral_run <= 1'b0;
-      neutral_index <= '0;
-      neutral_count <= '0;
       neu_valid <= 1'b0;
     end else begin
       if (neutral_arm) begin
         neutral_run <= (clu_count != '0);
-        neutral_index <= '0;
-        neutral_count <= clu_count;
       end else if (neutral_run) begin
         neutral_run <= (INDEX_BITS'(neutral_index) + 1'b1 != neutral_count);
-        neutral_index <= neutral_index + 1'b1;
       end
       neu_valid <= neutral_run;
+    end
+  end
+
+  pftau_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (neutral_arm | neutral_run),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      neutral_index <= '0;
+      neutral_count <= '0;
+    end else if (neutral_arm) begin
+      neutral_index <= '0;
+      neutral_count <= clu_count;
+    end else begin
+      neutral_index <= neutral_index + 1'b1;
     end
   end
 

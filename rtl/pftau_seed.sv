@@ -34,13 +34,37 @@ module pftau_seed
   logic             round_max;
   logic             round_exclude;
 
+  // The round registers move only from the start pulse to the last exclusion,
+  // because an empty max and exclusion round leaves both shift registers at zero
+  logic round_clk;
+
+  pftau_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (start | (lead_count != '0) | round_max | round_exclude),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      round_max <= 1'b0;
+      round_exclude <= 1'b0;
+    end else begin
+      if (lead_count == 5'(LAST_LEAD_CYCLE)) begin
+        round_max <= 1'b1;
+      end else begin
+        round_max <= |exclude_round;
+      end
+      round_exclude <= round_max;
+    end
+  end
+
+  always_ff @(posedge round_clk) begin
     if (rst) begin
       lead_count <= '0;
       max_round <= '0;
       exclude_round <= '0;
-      round_max <= 1'b0;
-      round_exclude <= 1'b0;
     end else begin
       if (start) begin
         lead_count <= 5'd1;
@@ -52,14 +76,11 @@ module pftau_seed
 
       if (lead_count == 5'(LAST_LEAD_CYCLE)) begin
         max_round <= SEEDS'(1);
-        round_max <= 1'b1;
       end else begin
         max_round <= {exclude_round, 1'b0};
-        round_max <= |exclude_round;
       end
 
       exclude_round <= max_round[SEEDS-2:0];
-      round_exclude <= round_max;
     end
   end
 
@@ -187,7 +208,9 @@ module pftau_seed
   end
 
   // Round registers, loaded at the max cycle
+  // The offsets are loaded only when a leader is found, because cut_valid masks them otherwise.
   logic                leader_clk;
+  logic                cut_clk;
   logic                cut_valid;
   logic [DR2_BITS-1:0] cut_radius;
   logic signed [5:0]   cut_eta [TRACKS];
@@ -201,12 +224,23 @@ module pftau_seed
     .gated_clk   (leader_clk)
   );
 
+  pftau_clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (round_max & leader_found),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
   always_ff @(posedge leader_clk) begin
     if (rst) begin
       cut_valid <= 1'b0;
     end else begin
       cut_valid <= leader_found;
     end
+  end
+
+  always_ff @(posedge cut_clk) begin
     cut_radius <= leader_radius;
     cut_eta <= eta_offset;
     cut_phi <= phi_offset;

@@ -29,8 +29,6 @@ module pftau_tau_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       read_enable <= 1'b0;
       read_last <= 1'b0;
       fetch_valid <= 1'b0;
@@ -38,18 +36,36 @@ module pftau_tau_out
       valid_reg <= 1'b0;
       last_reg <= 1'b0;
     end else begin
-      if (wr_valid) begin
-        write_pointer <= (write_pointer == 6'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (read_enable) begin
-        read_pointer <= (read_pointer == 6'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
       read_enable <= wr_valid;
       read_last <= wr_valid & wr_last;
       fetch_valid <= read_enable;
       fetch_last <= read_last;
       valid_reg <= fetch_valid;
       last_reg <= fetch_last;
+    end
+  end
+
+  logic pointer_clk;
+
+  pftau_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (wr_valid | read_enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (wr_valid) begin
+        write_pointer <= (write_pointer == 6'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (read_enable) begin
+        read_pointer <= (read_pointer == 6'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
     end
   end
 
