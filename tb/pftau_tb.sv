@@ -254,6 +254,14 @@ module pftau_tb;
   int first_tau_edge = 0;
 
   int overflow_event [2] = '{-NEVER, -NEVER};
+  int overflow_edges [2][$];
+
+  // Block state when a register request was raised, for STATUS reads. The core performs an
+  // access within PERFORM_WINDOW cycles of the request, so later events must not show in it.
+  localparam int PERFORM_WINDOW = 13;
+  bit quiet_at_request = 1'b0;
+  bit request_open = 1'b0;
+  int first_accept_after_request = NEVER;
   int clear_request [2] = '{-NEVER, -NEVER};
   int clear_ack [2] = '{-NEVER, -NEVER};
 
@@ -261,13 +269,20 @@ module pftau_tb;
     int id = int'(word.region);
     if (region_first[id] == NEVER) region_first[id] = edge_index;
     last_accept_edge = edge_index;
+    if (request_open && first_accept_after_request == NEVER) first_accept_after_request = edge_index;
     if (!word.data[WORD_NULL_BIT]) begin
       if (stream) begin
         region_clu_seen[id]++;
-        if (region_clu_seen[id] > CLUSTERS) overflow_event[1] = edge_index;
+        if (region_clu_seen[id] > CLUSTERS) begin
+          overflow_event[1] = edge_index;
+          overflow_edges[1].push_back(edge_index);
+        end
       end else begin
         region_trk_seen[id]++;
-        if (region_trk_seen[id] > TRACKS) overflow_event[0] = edge_index;
+        if (region_trk_seen[id] > TRACKS) begin
+          overflow_event[0] = edge_index;
+          overflow_edges[0].push_back(edge_index);
+        end
       end
     end
     if (word.last) begin
@@ -358,6 +373,8 @@ module pftau_tb;
       if (verbose) $display("core reset at cycle %0d for %0d cycles, %0d regions lost, requester state %0d",
                             cycle, core_reset_count, next_region - out_region, requester);
       overflow_event = '{-NEVER, -NEVER};
+      overflow_edges[0].delete();
+      overflow_edges[1].delete();
       clear_request = '{-NEVER, -NEVER};
       clear_ack = '{-NEVER, -NEVER};
     end else if (!rst_n && core_reset_count > 0) begin
@@ -472,6 +489,13 @@ module pftau_tb;
   logic previous_ack = 1'b0;
   logic [15:0] previous_rdata = '0;
 
+  // Handshake timing and read data of an access that no reset disturbed
+  int raise_cfg_cycle = 0;
+  int release_cfg_cycle = 0;
+  bit access_disturbed = 1'b0;
+  bit read_data_known = 1'b0;
+  logic [15:0] read_data_last = '0;
+
   function automatic bit core_in_reset_since(int from_edge);
     for (int i = 0; i < reset_falls.size(); i++) begin
       if (reset_falls[i] + 2 <= from_edge && reset_rises[i] > cycle) return 1'b1;
@@ -501,6 +525,15 @@ module pftau_tb;
     previous_ack = cfg_ack;
     previous_rdata = cfg_rdata;
 
+    // The edges of the interface hold only with both domains out of reset
+    if (requester != CFG_IDLE) begin
+      if (!rst_n || core_reset_request > 0 || cycle <= rise_e3 + 8 || !cfg_rst_n || cfg_reset_request > 0
+          || cfg_cycle <= cfg_rise_e3 + 1) begin
+        access_disturbed = 1'b1;
+      end
+    end
+    if (!cfg_rst_n || cfg_reset_request > 0) read_data_known = 1'b0;
+
     // Requester
     case (requester)
       CFG_IDLE: begin
@@ -512,6 +545,14 @@ module pftau_tb;
           result_req_edge = cycle;
           requester_timer = 0;
           requester = CFG_WAIT;
+          raise_cfg_cycle = cfg_cycle;
+          access_disturbed = !rst_n || core_reset_request > 0 || cycle <= rise_e3 + 8 || !cfg_rst_n
+                             || cfg_cycle <= cfg_rise_e3 + 1;
+          quiet_at_request = (out_region == next_region) && source_trk.size() == 0 && source_clu.size() == 0
+                             && last_accept_edge + 4 <= cycle && last_tau_edge + 4 <= cycle && rst_n
+                             && cycle >= rise_e3 + 4;
+          first_accept_after_request = NEVER;
+          request_open = 1'b1;
         end
       end
       CFG_WAIT: begin
@@ -519,11 +560,24 @@ module pftau_tb;
         if (judged && cfg_ack === 1'b1) begin
           result_rdata = cfg_rdata;
           result_ack_edge = cycle;
+          if (!access_disturbed) begin
+            if (cfg_cycle != raise_cfg_cycle + 4) begin
+              fail($sformatf("cfg_ack rose %0d cfg_clk edges after A0, expected just after A0 + 3", cfg_cycle - raise_cfg_cycle - 1));
+            end
+            if (post_write && read_data_known && cfg_rdata !== read_data_last) begin
+              fail($sformatf("cfg_rdata 0x%04h after a write, expected the last read's 0x%04h", cfg_rdata, read_data_last));
+            end
+          end
+          if (!post_write) begin
+            read_data_known = !access_disturbed;
+            read_data_last = cfg_rdata;
+          end
           hold_count = post_hold;
           if (hold_count > 0) begin
             requester = CFG_HOLD;
           end else begin
             cfg_req = 1'b0;
+            release_cfg_cycle = cfg_cycle;
             requester = CFG_RELEASE;
             if (reset_at_release > 0) cfg_reset_request = reset_at_release;
             reset_at_release = 0;
@@ -535,6 +589,7 @@ module pftau_tb;
         hold_count--;
         if (hold_count <= 0) begin
           cfg_req = 1'b0;
+          release_cfg_cycle = cfg_cycle;
           requester = CFG_RELEASE;
           if (reset_at_release > 0) cfg_reset_request = reset_at_release;
           reset_at_release = 0;
@@ -543,6 +598,9 @@ module pftau_tb;
       CFG_RELEASE: begin
         requester_timer++;
         if (cfg_ack === 1'b0 || !cfg_rst_n) begin
+          if (!access_disturbed && cfg_cycle != release_cfg_cycle + 5) begin
+            fail($sformatf("cfg_ack fell %0d cfg_clk edges after B0, expected just after B0 + 4", cfg_cycle - release_cfg_cycle - 1));
+          end
           requester = CFG_IDLE;
           cfg_done++;
         end
@@ -609,8 +667,10 @@ module pftau_tb;
       expected = ID_VALUE;
     end else if (addr == ADDR_STATUS) begin
       expected = 16'h0000;
-      // busy
-      if (out_region < next_region && region_first[out_region] != NEVER && region_first[out_region] + 4 <= req_edge) begin
+      // busy, from the state at the access: a word that arrives after it must not show
+      if (quiet_at_request && first_accept_after_request > req_edge + PERFORM_WINDOW) begin
+        expected[0] = 1'b0;
+      end else if (out_region < next_region && region_first[out_region] != NEVER && region_first[out_region] + 4 <= req_edge) begin
         expected[0] = 1'b1;
       end else if (out_region == next_region && last_accept_edge + 4 <= req_edge && last_tau_edge + 4 <= req_edge
                    && (reset_rises.size() == 0 || reset_rises[reset_rises.size() - 1] + 4 <= req_edge)) begin
@@ -618,13 +678,24 @@ module pftau_tb;
       end else begin
         mask[0] = 1'b0;
       end
-      // sticky overflow
+      // sticky overflow, from the events up to the access
       for (int s = 0; s < 2; s++) begin
-        if (overflow_event[s] == -NEVER) begin
+        int seen = -NEVER;
+        bit unsure = 1'b0;
+        foreach (overflow_edges[s][i]) begin
+          int event_edge = overflow_edges[s][i];
+          if (event_edge <= req_edge + PERFORM_WINDOW) begin
+            if (event_edge > seen) seen = event_edge;
+            if (event_edge + OVERFLOW_SETTLE > req_edge) unsure = 1'b1;
+          end
+        end
+        if (unsure) begin
+          mask[s + 1] = 1'b0;
+        end else if (seen == -NEVER) begin
           expected[s + 1] = 1'b0;
-        end else if (overflow_event[s] > clear_ack[s] && overflow_event[s] + OVERFLOW_SETTLE <= req_edge) begin
+        end else if (seen > clear_ack[s]) begin
           expected[s + 1] = 1'b1;
-        end else if (overflow_event[s] + OVERFLOW_SETTLE < clear_request[s] && clear_ack[s] < req_edge) begin
+        end else if (seen + OVERFLOW_SETTLE < clear_request[s] && clear_ack[s] < req_edge) begin
           expected[s + 1] = 1'b0;
         end else begin
           mask[s + 1] = 1'b0;
@@ -860,6 +931,20 @@ module pftau_tb;
       queue_paced();
     end
     drain(30 * PERIOD + 400);
+
+    // Regions without clusters next to full ones, and clusters without tracks, back to back
+    schedule_start(40);
+    for (int r = 0; r < 16; r++) begin
+      int tracks [16] = '{TRACKS, TRACKS, 0, TRACKS, 3, 0, TRACKS, 0, TRACKS, 1, 0, TRACKS, TRACKS, 0, 5, TRACKS};
+      int clusters [16] = '{CLUSTERS, 0, CLUSTERS, 0, CLUSTERS, CLUSTERS, 0, 0, 1, 0, 2, CLUSTERS, 0, CLUSTERS, 0, 7};
+      int eta;
+      int phi;
+      random_centre(eta, phi);
+      generate_objects(tracks[r], clusters[r], eta, phi, 15);
+      if (r % 4 == 3) sprinkle_nulls(15);
+      queue_paced();
+    end
+    drain(16 * PERIOD + 400);
   endtask
 
   // R3: core reset in mid-traffic, and short core resets during register accesses
@@ -909,6 +994,25 @@ module pftau_tb;
       #(real'(2 + offset * 4));
       core_reset(4);
       cfg_wait();
+      reg_read(ADDR_ISO_DR2);
+      reg_read(ADDR_SEED_PT_MIN);
+    end
+
+    // Core reset while cfg_ack is high and cfg_req still held: the write is performed again at R4
+    for (int hold = 0; hold < 2; hold++) begin
+      logic [15:0] value = 16'(611 + 40 * hold);
+      int version;
+      reg_write(ADDR_SEED_PT_MIN, 16'd45);
+      reg_read(ADDR_ID);
+      cfg_post(1'b1, ADDR_ISO_DR2, value);
+      post_hold = 7 + hold;
+      wait (requester == CFG_HOLD);
+      #(real'(hold * 7));
+      core_reset(4 + hold);
+      cfg_wait();
+      live_config = config_write(live_config, ADDR_ISO_DR2, value);
+      version = add_version(live_config, rise_e3);
+      version_sure[version] = cycle;
       reg_read(ADDR_ISO_DR2);
       reg_read(ADDR_SEED_PT_MIN);
     end
@@ -1053,6 +1157,72 @@ module pftau_tb;
     reg_read(ADDR_STATUS);
     reg_write(ADDR_STATUS, 16'h0006);
     reg_read(ADDR_STATUS);
+
+    status_at_access();
+    cone_table();
+  endtask
+
+  // STATUS shows the state when the core performs the read, not when the port captures it
+  task automatic status_at_access();
+    int id;
+    int event_edge;
+
+    // Busy: a region whose words arrive between the access and the acknowledge
+    wait_cycles(20);
+    cfg_post(1'b0, ADDR_STATUS, 16'h0000);
+    wait (requester == CFG_WAIT);
+    gen_trk.push_back(object_word(50, 0, 0));
+    gen_clu.push_back(object_word(60, 0, 0));
+    queue_region(result_req_edge + 18);
+    cfg_wait();
+    check_read(ADDR_STATUS, result_rdata, result_req_edge, result_ack_edge);
+    if (!quiet_at_request || first_accept_after_request <= result_req_edge + PERFORM_WINDOW
+        || first_accept_after_request > result_req_edge + 24) begin
+      fail($sformatf("busy window not reached: request %0d, first word %0d", result_req_edge, first_accept_after_request));
+    end
+    drain(PERIOD + 400);
+
+    // Track overflow: the dropped word arrives after the access and shows in the next read
+    for (int i = 0; i < TRACKS + 1; i++) gen_trk.push_back(object_word(30 + i, 5 * i, 0));
+    gen_clu.push_back(object_word(100, 0, 0));
+    id = next_region;
+    queue_region(cycle + 100000);
+    wait_cycles(20);
+    cfg_post(1'b0, ADDR_STATUS, 16'h0000);
+    wait (requester == CFG_WAIT);
+    foreach (source_trk[i]) if (int'(source_trk[i].region) == id) source_trk[i].earliest = 32'(result_req_edge + 1);
+    foreach (source_clu[i]) if (int'(source_clu[i].region) == id) source_clu[i].earliest = 32'(result_req_edge + 1);
+    cfg_wait();
+    check_read(ADDR_STATUS, result_rdata, result_req_edge, result_ack_edge);
+    event_edge = (overflow_edges[0].size() > 0) ? overflow_edges[0][overflow_edges[0].size() - 1] : -NEVER;
+    if (event_edge <= result_req_edge + PERFORM_WINDOW || event_edge > result_req_edge + 30) begin
+      fail($sformatf("overflow window not reached: request %0d, dropped word %0d", result_req_edge, event_edge));
+    end
+    reg_read(ADDR_STATUS);
+    drain(PERIOD + 400);
+    reg_write(ADDR_STATUS, 16'h0006);
+    reg_read(ADDR_STATUS);
+  endtask
+
+  // Every signal-cone entry gets its own value, and seeds in every pT bin use it
+  task automatic cone_table();
+    for (int i = 0; i < 16; i++) reg_write(ADDR_CONE_DR2 + 8'(i), 16'((i << 12) | (100 + 53 * i)));
+    for (int i = 0; i < 16; i++) reg_read(ADDR_CONE_DR2 + 8'(i));
+    reg_write(ADDR_ISO_DR2, 16'd1200);
+    reg_write(ADDR_SEED_PT_MIN, 16'd8);
+    reg_read(ADDR_ISO_DR2);
+    schedule_start(40);
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 6; k++) begin
+        int bin = r * 6 + k;
+        int pt = (bin < 15) ? 32 * bin + 16 + r : 32 * 15 + 200 * k;
+        gen_trk.push_back(object_word(pt < 8 ? 8 : pt, -400 + 160 * k, -200 + 150 * r));
+      end
+      for (int i = 0; i < 18; i++) gen_trk.push_back(near_word(random_range(1, 7), -400 + 160 * (i % 6), -200 + 150 * r, 34));
+      for (int j = 0; j < CLUSTERS; j++) gen_clu.push_back(near_word(random_range(0, 200), -400 + 160 * (j % 6), -200 + 150 * r, 34));
+      queue_paced();
+    end
+    drain(4 * PERIOD + 400);
   endtask
 
   // Operand order, saturation and ties
@@ -1152,6 +1322,43 @@ module pftau_tb;
     for (int j = 0; j < CLUSTERS; j++) gen_clu.push_back(object_word(100 * (j % 4), 10 * (j % 4), -5 * (j % 4)));
     queue_paced();
     drain(2 * PERIOD + 400);
+
+    saturation_sweep();
+  endtask
+
+  // Differences of 23 to 41 in either sign and axis, for linking, seed exclusion and both cone orders.
+  // Three groups a region, far apart: seed S, a softer track E at S plus the difference, and a
+  // cluster at S that E can link to (S is outside its pT window).
+  task automatic saturation_sweep();
+    config_t c = default_config();
+    int cases [$];
+
+    c.link_dr2_max = 12'd1000;
+    c.iso_dr2 = 12'd1500;
+    c.seed_pt_min = 14'd100;
+    c.cone_dr2[15] = 12'd1000;
+    c.cone_dr2[9] = 12'd800;
+    write_config(c);
+    for (int axis = 0; axis < 2; axis++) begin
+      for (int d = 23; d <= 41; d++) begin
+        cases.push_back(axis * 1000 + d);
+        cases.push_back(axis * 1000 - d);
+      end
+    end
+    schedule_start(40);
+    while (cases.size() > 0) begin
+      for (int g = 0; g < 3 && cases.size() > 0; g++) begin
+        int code = cases.pop_front();
+        int axis = (code > 500) ? 1 : 0;
+        int d = code - axis * 1000;
+        int centre = -300 + 300 * g;
+        gen_trk.push_back(object_word(1000 - 10 * g, centre, centre));
+        gen_trk.push_back(object_word(300 - 10 * g, centre + ((axis == 0) ? d : 0), centre + ((axis == 1) ? d : 0)));
+        gen_clu.push_back(object_word(200, centre, centre));
+      end
+      queue_paced();
+    end
+    drain(30 * PERIOD + 400);
   endtask
 
   // Random sizes, bubbles, queued regions and configuration writes
