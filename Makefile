@@ -154,12 +154,13 @@ dft: scan xprop dft-cases
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS := 8
 EARLY_INPUT ?= $(if $(wildcard flow/place.tcl),$(BUILD)/3_place.def,$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
@@ -169,7 +170,7 @@ bench:
 ci: bench equiv checks checks-test dft early
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) power-checks POWER_STAGE=6_final
 	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
 

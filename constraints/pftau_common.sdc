@@ -28,12 +28,14 @@ set request_sync [get_cells {u_regs.u_req_sync.stage*0*}]
 set_max_delay 941 -ignore_clock_latency -from $request_level -to $request_sync
 # The words change with req_level and are first used two core cycles after the synchronizer
 # samples it, so 1400 ps keeps them settled before the access with room for setup and skew.
-# The bound ends at registers, since in shift the scan outputs are timed against both clocks.
-set_max_delay 1400 -ignore_clock_latency -from $request_words -to [all_registers -clock clk]
+# The bound ends at the core's registers and clock-gate enables, since in shift the scan
+# outputs are timed against both clocks.
+set request_receivers [concat [all_registers -clock clk -data_pins] [get_pins {u_regs.*/ENA}]]
+set_max_delay 1400 -ignore_clock_latency -from $request_words -to $request_receivers
 # Hold does not apply across asynchronous clocks
 set_false_path -hold -from $request_level -to $request_sync
 # Hold does not apply: the words are held for the whole access
-set_false_path -hold -from $request_words -to [all_registers -clock clk]
+set_false_path -hold -from $request_words -to $request_receivers
 
 # Register port crossing, clk to cfg_clk
 set done_level [get_cells {u_regs.done_level*}]
@@ -43,11 +45,11 @@ set done_sync [get_cells {u_cfg_port.u_done_sync.stage*0*}]
 set_max_delay 941 -ignore_clock_latency -from $done_level -to $done_sync
 # The read word is written with done_level and captured two cfg_clk cycles after the
 # synchronizer samples it, so 4 ns leaves most of that time unused.
-set_max_delay 4000 -ignore_clock_latency -from $done_words -to [all_registers -clock cfg_clk]
+set_max_delay 4000 -ignore_clock_latency -from $done_words -to [all_registers -clock cfg_clk -data_pins]
 # Hold does not apply across asynchronous clocks
 set_false_path -hold -from $done_level -to $done_sync
 # Hold does not apply: the read word is held until the next read
-set_false_path -hold -from $done_words -to [all_registers -clock cfg_clk]
+set_false_path -hold -from $done_words -to [all_registers -clock cfg_clk -data_pins]
 
 # Electrical limits, below the library's 320 ps so that extraction at sign-off keeps a margin
 set_max_transition 250 [current_design]
