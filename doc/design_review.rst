@@ -5,8 +5,21 @@ Plover-PFTAU design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Every finding below came with a failing
 case, and the specification carries each fix. Findings R1 to R11 are from the
-first review and R12 to R15 from the second. Tests are the testbench runs
-selected by ``+test=NAME``. None has been run yet.
+first review and R12 to R15 from the second.
+
+Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
+assertions. Every run also compares each region with the reference model and
+checks the latency bound. All twelve runs pass on the RTL at 20 clusters, and
+"passes on RTL (bench, N runs)" counts the runs named for the finding. Layout
+and power checks whose run is not recorded in ``runs/`` are marked "not yet
+run".
+
+The table describes the design as built. ``CLUSTERS`` is 20, the cone lanes
+copy their seeds at cycle 41 rather than at their first read, and the tau
+buffer adds one cycle, so the latency is ``78 + CLUSTERS``. The seed unit's
+pT order matrix and the distance stages inside each unit replace the plan's
+max tree and shared distance module without changing the schedule. These
+changes have not had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +39,12 @@ selected by ``+test=NAME``. None has been run yet.
        back instead costs 56 cycles a region against 48.
      - serious
      - Each cone lane copies its seed's valid bit, eta, phi and radius, and
-       ``ISO_DR2``, at the region's first cone read and works on the copy.
-     - ``workload``, ``seeds``, with an assertion that a lane's copy holds
-       through its region
-     - not yet run
+       ``ISO_DR2``, and works on the copy. The copy is taken at cycle 41, the
+       cycle of slot 0's read data, because at minimum spacing the next
+       region copies at ``P + 41``, the cycle in which tau word 5 is formed.
+     - ``workload``, ``saturated``, ``seeds``, and the cone assertion
+       ``a_seed_copy_stable``
+     - passes on RTL (bench, 3 runs)
    * - R2
      - If the cone read only the candidates present, back to back, a region
        with one track and 20 clusters would read neutral *j* at cycle 41 + j
@@ -39,9 +54,9 @@ selected by ``+test=NAME``. None has been run yet.
      - Fixed slots (track *i* in slot *i*, cluster *j* in slot 24 + j) read
        on a fixed schedule from cycle 40, so a neutral slot is read
        42 - CLUSTERS cycles after its write.
-     - ``sparse``, with the SRAM wrapper's assertion against a read and a
-       write of one address in one cycle
-     - not yet run
+     - ``sparse``, ``limits``, ``random``, and the SRAM wrapper's assertion
+       against a read and a write of one address in one cycle
+     - passes on RTL (bench, 3 runs)
    * - R3
      - A core reset after 12 of a region's track words, with two cluster
        regions buffered, clears both banks. The streams resume out of step,
@@ -52,8 +67,9 @@ selected by ``+test=NAME``. None has been run yet.
      - A core reset loses every region in flight, the regionizer and the tau
        sorter are reset with the core and restart at a region boundary, and
        the interface gives the exact edges of ready and valid.
-     - ``core_reset``, ``edges``
-     - not yet run
+     - ``core_reset``, with the ready and ``tau_valid`` edges checked from E3
+       to R3
+     - passes on RTL (bench, 1 run)
    * - R4
      - A write to ``LINK_WIN_LO`` ten cycles into a region changes the window
        only of clusters loaded later. The result is neither the old nor the
@@ -61,8 +77,8 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - Each region uses one whole configuration, copied by the link and seed
        units at its start.
-     - ``config``
-     - not yet run
+     - ``config_writes``, ``cfg_reset``, ``random``
+     - passes on RTL (bench, 3 runs)
    * - R5
      - The outline was sized from the first synthesis at 16 clusters, but
        ``CLUSTERS`` is set afterwards. At 20 clusters the frozen core starts
@@ -71,7 +87,8 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - Cells per cluster from two syntheses and growth from a trial
        placement, then ``CLUSTERS`` set, a new synthesis, and a 2:1 die sized
-       for 53% from it, frozen with the RTL.
+       for 53% from it, frozen with the RTL. Run 001 set 20 clusters and a
+       161.9 x 81.3 um die, placed at 54.7%.
      - CI floorplan check of utilization and aspect ratio on the placed
        design
      - not yet run
@@ -83,9 +100,10 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - Every clock gate is held open while its domain is in reset, and a
        reset lasts at least 4 cycles.
-     - ``core_reset`` on the placed netlist from random and all-ones start
-       states, and the four-state reset simulation
-     - not yet run
+     - ``core_reset`` on the RTL, then on the placed netlist from random and
+       all-ones start states, and the four-state reset simulation
+     - passes on RTL (bench, 1 run). Netlist and four-state runs not yet
+       run.
    * - R7
      - Full load is itself mostly gated (the link lanes work 16 cycles in
        48). At the 90% floor, the ungated flops, the clock trunk and leakage
@@ -96,7 +114,7 @@ selected by ``+test=NAME``. None has been run yet.
        enable.
      - ``workload``, ``partial`` and ``idle`` power on the first placed
        netlist, with the ratios in that run's record
-     - not yet run
+     - not yet run. The three runs pass on RTL.
    * - R8
      - The latency table counted the cluster count twice and claimed 7
        cycles of margin. The seed rounds set the cone start, so the latency
@@ -104,9 +122,11 @@ selected by ``+test=NAME``. None has been run yet.
        92).
      - minor
      - The schedule gives every step as a function of ``CLUSTERS``, with the
-       margin at 12, 16 and 20.
-     - Latency figure of ``workload``, and the bound asserted in every run
-     - not yet run
+       margin at 12, 16 and 20. As built the tau buffer adds one cycle, so the
+       latency is 78 + CLUSTERS, 2 cycles inside the bound at 12 clusters.
+       Run 001 measured 98 against 108 at 20.
+     - Latency figure of ``workload``, and the bound checked in every run
+     - passes on RTL (bench, 12 runs)
    * - R9
      - Region N's neutral builder reads cluster entries while region N + 1
        loads them, and both candidate RAMs are written in the same cycles for
@@ -116,8 +136,9 @@ selected by ``+test=NAME``. None has been run yet.
      - Cluster entries are replaced one at a time in load order, the
        accumulators clear on the first link pair, and each candidate RAM has
        its own write counter.
-     - ``workload``, ``mixed``
-     - not yet run
+     - ``workload``, ``saturated``, ``sparse``, and the candidate store's
+       assertion of one write a bank a cycle
+     - passes on RTL (bench, 3 runs)
    * - R10
      - The requester still holds ``cfg_req`` after a register-port reset cut
        its access, so a write of 1 to clear ``STATUS`` is performed twice and
@@ -127,9 +148,9 @@ selected by ``+test=NAME``. None has been run yet.
      - The interface states that such an access can be performed twice, that
        a read cut by a core reset returns unspecified data, and that an
        overflow set in the cycle of a clear stays set.
-     - ``cfg_reset``, ``core_reset``, each with an access in the first cycle
-       after the reset
-     - not yet run
+     - ``cfg_reset``, ``core_reset``, each with an access raised during the
+       reset and performed in the first cycles after it
+     - passes on RTL (bench, 2 runs)
    * - R11
      - With sparse M5 straps, a single 0.12 um strap over a 2 mW SRAM drops
        about 39 mV against 21 mV (3% of 0.7 V). A strap pitch above the
@@ -148,10 +169,10 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - The arrival rate is defined by the spacing of successive regions' last
        words, at least ``P`` cycles. Every region then starts one cycle after
-       its own last word and the latency stays 77 + CLUSTERS.
-     - ``mixed``, full and short regions alternating at that rate, with the
-       bound asserted
-     - not yet run
+       its own last word and the latency stays 78 + CLUSTERS.
+     - ``sparse`` and ``limits``, full and short regions alternating at that
+       rate, and ``random``, with the bound checked
+     - passes on RTL (bench, 3 runs)
    * - R13
      - The plan had the reset synchronizers assert asynchronously and ready
        fall at the first edge after ``rst_n`` falls. The kit's scan flops have
@@ -163,8 +184,9 @@ selected by ``+test=NAME``. None has been run yet.
        register resets synchronously. Ready, valid and acknowledge fall just
        after the third edge after the reset input falls and can rise from the
        third edge after it rises.
-     - ``core_reset``, ``cfg_reset``, ``edges``
-     - not yet run
+     - ``core_reset``, ``cfg_reset``, with ready, ``tau_valid`` and
+       ``cfg_ack`` checked low from the third edge and ready high after R3
+     - passes on RTL (bench, 2 runs)
    * - R14
      - ``cfg_req`` falls while a short core reset holds the done level low.
        The port sees done low and returns to idle at once. The core leaves
@@ -174,9 +196,10 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - ``cfg_ack`` stays high until ``cfg_req`` falls and the request level
        has been low for four ``cfg_clk`` cycles with the done level low.
-     - ``core_reset``, with short resets placed across a register handshake,
-       and ``edges``
-     - not yet run
+     - ``core_reset``, with short resets at nine points of a register
+       handshake and two while ``cfg_ack`` is high and ``cfg_req`` held, and
+       the handshake edges checked in every run
+     - passes on RTL (bench, 1 run)
    * - R15
      - The distance had no operand order, and the 6-bit clamp is not
        symmetric. With ``ISO_DR2`` = 1000, a seed at eta 0 and a candidate at
@@ -185,6 +208,6 @@ selected by ``+test=NAME``. None has been run yet.
      - serious
      - The order is fixed: track minus cluster for linking, list entry minus
        seed for seed exclusion, and candidate minus seed for the cone lanes.
-     - ``operand``, at +40 and -40 against a limit of 1000 in each of the
-       three uses
-     - not yet run
+     - ``operands``, at +40 and -40 against a limit of 1000 in each of the
+       three uses, and differences of 23 to 41 in either sign and axis
+     - passes on RTL (bench, 1 run)

@@ -5,11 +5,13 @@ Plover-PFTAU integration
 Block
 =====
 
-Plover-PFTAU is delivered as one flat hard block, ``pftau``, for ASAP7. Its
-die is a 2:1 rectangle with the long side south, about 170 x 85 um in the plan.
-The exact outline is fixed when the RTL is frozen and is given by the LEF. The
-block uses M1 to M7 for signals and M8 and M9 for its power mesh. Its supply
-pins are the M9 straps, and the chip should route no signal across the block.
+Plover-PFTAU is delivered as one flat hard block, ``pftau``, for ASAP7, built
+with ``CLUSTERS`` at 20. Its die is a 2:1 rectangle with the long side south,
+sized from the synthesized netlist for 53% utilization. Run 001 gave
+161.9 x 81.3 um. The outline is frozen with the RTL, and the LEF is the
+reference. Signals are routed on M2 to M7, and M7 to M9 carry the power mesh.
+The supply pins are the M9 straps, and the chip should route no signal across
+the block.
 The processor uses four instances, one per phi sector, and each is
 independent of the others.
 
@@ -32,12 +34,13 @@ Clocks
      - 10 ns
      - north, west half
 
-The stream budgets below are taken from the same ``clk`` edge at the block's
-pin and at the neighbours' registers. The chip's clock tree must therefore
-deliver ``clk`` to the block pin with the same latency as to the regionizer's
-and the tau sorter's port registers, within the 30 ps setup and 8 ps hold
-uncertainty. The block's own insertion delay from its ``clk`` pin will be
-given with the routed views. ``cfg_clk`` needs no relation to ``clk``.
+The stream budgets below count from the mean arrival of ``clk`` at the block's
+registers, not from its pin. The chip's clock tree must therefore balance that
+arrival with the regionizer's and the tau sorter's port registers, within the
+30 ps setup and 8 ps hold uncertainty, by feeding the block pin earlier by the
+block's own insertion delay. That delay comes with the routed views, and the
+clock tree has not been built yet at 20 clusters. ``cfg_clk`` needs no
+relation to ``clk``.
 
 Resets
 ======
@@ -48,15 +51,18 @@ its own. Each must be held low for at least 4 cycles of its clock, with the
 clock running and ``scan_en`` at 0, and both must be asserted at power-up. The
 regionizer and the tau sorter must be reset with ``rst_n`` and must restart both
 input streams at a region boundary, because a core reset loses every region in
-flight. The edges at which the block's outputs respond are given in
-Plover-PFTAU interface, section Resets.
+flight. The block bounds each reset input to one core period (941 ps) from its
+pin to the first synchronizer stage, so the chip has no timing to meet on
+them beyond the hold length. The edges at which the block's outputs respond
+are given in Plover-PFTAU interface, section Resets.
 
 Pins
 ====
 
 The regionizer and the tau sorter share the south channel, so the three wide
 buses sit on the south edge in the regionizer's order. Every bus is LSB first
-from the west.
+from the west, with its single-bit ports east of it. Pins are on M5. The
+windows below are for the 161.9 um die of run 001.
 
 .. list-table::
    :header-rows: 1
@@ -64,37 +70,36 @@ from the west.
 
    * - Group
      - Pins
-     - Edge and position (plan)
+     - Edge and position
      - Ports
    * - Tracks
      - 67
-     - south, x 10 to 55 um
-     - ``trk_data``, ``trk_valid``, ``trk_last``, ``trk_ready``
+     - south, x 9.5 to 52.4 um
+     - ``trk_data``, ``trk_last``, ``trk_ready``, ``trk_valid``
    * - Clusters
      - 67
-     - south, x 60 to 105 um
-     - ``clu_data``, ``clu_valid``, ``clu_last``, ``clu_ready``
+     - south, x 57.1 to 100.0 um
+     - ``clu_data``, ``clu_last``, ``clu_ready``, ``clu_valid``
    * - Taus
      - 66
-     - south, x 115 to 160 um
-     - ``tau_data``, ``tau_valid``, ``tau_last``
+     - south, x 109.5 to 152.4 um
+     - ``tau_data``, ``tau_last``, ``tau_valid``
    * - Register port
      - 44
-     - north, west half
-     - ``cfg_clk``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
-       ``cfg_ack``, ``cfg_rdata``
+     - north, x 3.2 to 72.9 um
+     - ``cfg_addr``, ``cfg_rdata``, ``cfg_wdata``, ``cfg_ack``, ``cfg_req``,
+       ``cfg_write``, ``cfg_clk``
    * - Clock and resets
      - 3
-     - north, centre
+     - north, x 74.5 to 87.4 um
      - ``clk``, ``rst_n``, ``cfg_rst_n``
    * - Scan
      - 33
-     - north, east half
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - north, x 89.0 to 158.7 um
+     - ``scan_in``, ``scan_out``, ``scan_en``
 
-The positions above are the plan's. The pin order file delivered with the
-views is the reference, including the place of each single-bit pin beside its
-bus.
+The windows are drawn on a 170 um die and scale with the real width. The pin
+order file delivered with the views is the reference.
 
 Neighbour timing
 ================
@@ -139,7 +144,9 @@ rest.
      - 7.47 ns
 
 The block's share is the period less the external delay and the 30 ps setup
-uncertainty. The tau stream has no ready, so the tau sorter must take a word in
+uncertainty. Between the two clocks the block keeps its own bounds on the
+register-port crossing, given in Plover-PFTAU specification, section
+Exceptions. The tau stream has no ready, so the tau sorter must take a word in
 every cycle in which ``tau_valid`` is high, six in a row per region. The
 register port is a four-phase request and acknowledge. The register-port master
 holds ``cfg_req`` and its address and data until ``cfg_ack`` rises, and raises
@@ -162,8 +169,8 @@ Power
 The block keeps its static IR drop within 3% per rail, measured from its M9
 supply pins, so the chip's own drop to those pins adds to it and must come out
 of the chip's share. The testbench's full-load, partial-load and idle runs give
-the three power figures for the hand-off. None has been run yet, and the
-figures will come from ``runs/``.
+the three power figures for the hand-off. The three runs pass on the RTL, but
+no power has been measured yet. The figures will come from ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,8 @@ words per region on a valid-only stream, and holds its thresholds and cone
 table behind a request/acknowledge register port. The three streams are
 synchronous to the rising edge of ``clk``, and the register port to the rising
 edge of ``cfg_clk``. The two clocks are asynchronous to each other. ``C``
-below stands for the ``CLUSTERS`` parameter (12 to 20, planned 16) and ``P``
-for the period ``24 + C + 8``.
+below stands for the ``CLUSTERS`` parameter, which is 20 in this design, and
+``P`` for the period ``24 + C + 8``, which is 52.
 
 Ports
 =====
@@ -151,7 +151,7 @@ Ports
      - 16
      - ``cfg_clk``
      - north
-     - Read data, valid while ``cfg_ack`` is high after a read.
+     - Read data of the last read, 0 after a register-port reset.
    * - ``scan_en``
      - in
      - 1
@@ -208,7 +208,7 @@ streams must carry every region, even an empty one.
 Objects are numbered in arrival order among the non-null words of their
 region, starting at 0. Null words take no number. The track bank holds 24
 objects and the cluster bank ``C``. Objects past that are still transferred,
-are dropped, and set the stream's overflow bit in ``STATUS`` by the fourth
+are dropped, and set the stream's overflow bit in ``STATUS`` at the next
 ``clk`` edge after their transfer. The region is processed with the objects it
 kept. A region may have any number of words.
 
@@ -219,10 +219,11 @@ Each stream has two banks, one region each. One bank can fill while the other
 holds a region that waits for its start or is being played out.
 ``*_ready`` is high whenever a bank is free, and never falls within a region.
 It falls just after the edge that transfers a region's last word while the
-other bank still holds a region. It rises again once that older region has been
-played out, no later than cycle 27 (tracks) or cycle ``C + 3`` (clusters) after
-its start. At the arrival rate defined below, with each region's words sent
-after the previous region's last word, neither ready falls.
+other bank still holds a region. It is high again in
+cycle *n* + 1 after the older region's start, where *n* is that region's
+object count, so by cycle 25 for tracks and cycle ``C + 1`` for clusters. At
+the arrival rate defined below, with each region's words sent after the
+previous region's last word, neither ready falls.
 
 Region start
 ------------
@@ -266,8 +267,9 @@ sorter must take a word in every cycle in which ``tau_valid`` is high.
 
 A word without a seed is all zeros. The latency from the edge that transfers
 a region's later last word to the edge that transfers its ``tau_last`` word is
-``77 + C`` cycles when the region starts without waiting (93 at 16 clusters).
-It must not exceed ``100 + 2 (C - 16)`` cycles at the arrival rate.
+``78 + C`` cycles when the region starts without waiting, which is 98 cycles.
+It must not exceed ``100 + 2 (C - 16)`` cycles, 108, at the arrival rate. The
+first tau word of a region is on the port five cycles before ``tau_last``.
 
 Tau contents
 ============
@@ -314,19 +316,23 @@ The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_req``, and must not raise it again until ``cfg_ack`` has fallen. Let A0
 be the first ``cfg_clk`` edge at which the idle port samples ``cfg_req`` high.
 The port captures the write flag, address and data at A0 and ignores later
-changes. With ``clk`` running at 941 ps and the core out of reset:
+changes. With ``clk`` running at 941 ps and both domains out of reset:
 
-* the access is performed in the core within about 4 ns of A0,
-* ``cfg_ack`` rises just after edge A0 + 3, with ``cfg_rdata`` valid from then
-  on for a read,
-* with B0 the first ``cfg_clk`` edge at which the port samples ``cfg_req`` low
-  while ``cfg_ack`` is high, ``cfg_ack`` falls just after edge B0 + 4,
-* the next request can be sampled at B0 + 5 at the earliest.
+* The core performs the access at the third or fourth rising ``clk`` edge
+  after A0, depending on the phase of the two clocks. A write is in force from
+  that edge, and a read returns the register values just before it. At
+  941 ps the access is therefore done within 3.8 ns of A0, before edge A0 + 1.
+* ``cfg_ack`` rises just after edge A0 + 3. For a read, ``cfg_rdata`` takes
+  the read data at the same edge.
+* With B0 the first ``cfg_clk`` edge at which the port samples ``cfg_req`` low
+  while ``cfg_ack`` is high, ``cfg_ack`` falls just after edge B0 + 4.
+* The next request can be sampled at B0 + 5 at the earliest.
 
 ``cfg_ack`` stays high until the request level inside the port has been low
 for four ``cfg_clk`` cycles after ``cfg_req`` fell and the core's done level
-has been seen low. Read data holds until the next read is acknowledged. A write
-takes effect in the core cycle in which it is performed. Every address is
+has been seen low. ``cfg_rdata`` holds the data of the last read until the next
+read is acknowledged, and a write leaves it unchanged. The only other change is
+a register-port reset, which clears it to 0 (see Resets). Every address is
 acknowledged, including unused and read-only ones.
 
 Registers
@@ -515,10 +521,13 @@ Configuration and regions
 -------------------------
 
 Each region is processed with one whole configuration, the one in force at its
-start. A region that started before A0 of a write uses the old value, and a
-region whose first word is transferred after ``cfg_ack`` rises uses the new
-one. A region in between uses either, but never part of each, and once one
-region has used the new value every later region does. Each write stands
+start. The units copy it at the edge that ends the start cycle. A region uses
+the new value of a write when its start cycle begins at or after the edge at
+which the core performs the write, and the old value otherwise. A region that
+started before A0 therefore uses the old value, and a region whose first word
+is transferred after ``cfg_ack`` rises uses the new one. A region never uses
+part of each, and once one region has used the new value every later region
+does. Each write stands
 alone, so a region can see the first of two successive writes and not the
 second. To change several registers for the same region, software stops the
 traffic and waits until ``STATUS.busy`` reads 0.
@@ -551,8 +560,12 @@ Core reset alone
   R3.
 * The configuration returns to its defaults and ``STATUS`` to 0 at E4.
 * The register port keeps running, and ``cfg_ack`` does not change because of
-  the core reset. An access that reaches the core while it is in reset waits.
-  The core performs it at R4, and ``cfg_ack`` rises at the third or fourth
+  the core reset. The core performs no access from E4 to R3, and performs at
+  R4 every access whose request level is high at R2. That is an access with
+  its A0 before R2 and no B0 before R2, so both a request that reached the
+  core during the reset and one whose ``cfg_req`` is still held are performed
+  at R4, whether or not the core performed them before the reset. If
+  ``cfg_ack`` is not high yet, it rises just after the third or fourth
   ``cfg_clk`` edge after R4, depending on the phase of the two clocks.
 * The regionizer and the tau sorter are reset with the core. Both streams
   restart at a region boundary, and the first region of each stream after the
@@ -561,8 +574,9 @@ Core reset alone
 Register-port reset alone
 -------------------------
 
-* ``cfg_ack`` falls just after F3, and the internal request level falls at F4.
-  The core sees the request fall and drops its done level.
+* ``cfg_ack`` falls just after F3. The internal request level falls at F4,
+  and ``cfg_rdata`` is cleared to 0 at F4. The core sees the request fall and
+  drops its done level.
 * The core keeps processing, and its configuration and ``STATUS`` are kept.
 * A request that ``cfg_req`` still holds when the reset ends is sampled at G4
   and acknowledged just after G7. An access that the reset cut can therefore
@@ -593,6 +607,9 @@ Edges at a glance
    * - ``cfg_ack``, no reset
      - just after B0 + 4
      - just after A0 + 3
+   * - ``cfg_rdata``
+     - to 0 at F4
+     - takes the data of a read at the edge at which ``cfg_ack`` rises
 
 Requests that meet
 ==================
@@ -612,22 +629,28 @@ Requests that meet
      - The read returns the bit clear, and the next read returns it set.
    * - Track and cluster overflow in one cycle
      - Both bits are set.
-   * - Access that reaches the core while the core is in reset
-     - It waits and is performed at R4, so a read returns the values after
-       the reset.
-   * - Access cut by a core reset while ``cfg_ack`` is high and ``cfg_req``
-       is still held
-     - It is performed again at R4. The port is already acknowledging, so
-       ``cfg_ack`` does not change.
-   * - Read whose handshake overlaps a core reset in any other way
-     - ``cfg_rdata`` is unspecified. The handshake completes.
-   * - Write whose handshake overlaps a core reset
-     - The written value may or may not be in force after the reset. Software
-       writes the configuration again after every core reset.
+   * - Access with its A0 at or after E3, while the core is in reset
+     - It waits and is performed at R4, or three or four ``clk`` edges after
+       A0 if that is later. A read returns the values after the reset, and a
+       write is in force after it.
+   * - Access cut by a core reset, that is with its A0 before E3 and its
+       ``cfg_ack`` rising after ``rst_n`` falls
+     - The handshake completes with one ``cfg_ack``. For a read,
+       ``cfg_rdata`` is unspecified.
+   * - Access whose ``cfg_req`` is still held at R2 (no B0 before R2), cut
+       or already acknowledged
+     - It is performed again at R4, so a write is in force after the reset.
+       A read whose ``cfg_ack`` rose before ``rst_n`` fell keeps its
+       ``cfg_rdata``.
+   * - Write performed before a core reset whose ``cfg_req`` was dropped
+       before R2
+     - Lost. The register holds its default after the reset. When B0 and R2
+       nearly coincide, either outcome can happen.
    * - Access cut by a register-port reset
-     - It is performed again after the reset if ``cfg_req`` is still high. A
-       write of 1 to clear an overflow bit can then clear an overflow that was
-       set between the two.
+     - It is performed again after the reset if ``cfg_req`` is still high,
+       and acknowledged just after G7. A write of 1 to clear an overflow bit
+       can then clear an overflow that was set between the two. For a read,
+       ``cfg_rdata`` is 0 from F4 until that acknowledge.
    * - Core and register-port resets together
      - Each acts as it does alone, in either order.
    * - ``cfg_req`` raised again while ``cfg_ack`` is high

@@ -14,10 +14,10 @@ candidates, picks up to six seeds, and sums signal and isolation pT in a cone
 around each seed. Six tau words leave for every region.
 
 The block is one flat level, ``pftau``, built on ASAP7 for a 941 ps clock
-(1.0625 GHz) at the SS corner (0.63 V, 100 C). It holds about 49,000 placed
-cells and five 64x64 register-file macros. A sign-off run of that size fits the
-machine comfortably, and a partition would only add port budgets, views and a
-second power grid, so we keep it flat.
+(1.0625 GHz) at the SS corner (0.63 V, 100 C). It holds five 64x64
+register-file macros and, by the requirements, about 49,000 placed cells. A
+sign-off run of that size fits the machine comfortably, and a partition would
+only add port budgets, views and a second power grid, so we keep it flat.
 
 Every step of a region runs at a fixed cycle offset from the region's start.
 There is no arbitration inside the block, and the only flow control is the
@@ -26,8 +26,10 @@ and saturation, and the tau words match the reference model bit for bit.
 
 The sizes live in ``pftau_pkg``. ``TRACKS`` is 24 and ``SEEDS`` is 6.
 ``CLUSTERS`` is the sizing parameter, planned at 16 and accepted from 12 to 20.
-It is set once, after the first synthesis, to the value whose placed cell count
-comes nearest 49,000, and the RTL is written for any value in that range.
+It was set after the first synthesis to the value whose placed cell count
+comes nearest 49,000. Run 001 placed 30,789 cells at 16 clusters and 35,862 at
+20, so ``CLUSTERS`` is 20. The RTL is still written for any value from 12 to
+20, and the figures below are given for 20 unless a value is named.
 
 Data flow
 =========
@@ -51,18 +53,17 @@ Data flow
      - Issues the start pulse of a region and keeps the busy state.
    * - ``u_link``
      - ``pftau_link``
-     - Cluster bank with window bounds, track staging, ``2*CLUSTERS`` distance
-       lanes, the nearest-cluster select for both tracks of a pair, the
-       crossbar and the per-cluster accumulators. It also forms the neutral
-       candidates.
+     - Cluster bank with window bounds, track staging, one lane per cluster
+       that tests both tracks of a pair, the nearest-cluster select, the
+       per-cluster accumulators and the neutral read-out.
    * - ``u_cand``
      - ``pftau_cand``
      - Writes charged and neutral candidates into a ping-pong pair of SRAMs,
-       each with its own write counter.
+       each with its own write port control.
    * - ``u_seed``
      - ``pftau_seed``
-     - 24-entry charged list, seed selection with cone exclusion and the
-       signal radius lookup.
+     - 24-entry charged list with its pT order matrix, seed selection with
+       cone exclusion, and the signal radius lookup.
    * - ``u_cone``
      - ``pftau_cone``
      - Reads every candidate slot once and broadcasts it to six cone lanes,
@@ -79,9 +80,10 @@ Data flow
        ``u_regs``.
 
 SRAMs, clock gates and synchronizers are instantiated only through the wrappers
-``pftau_sram_64x64``, ``pftau_clock_gate`` and ``pftau_sync``. The squared
-distance is computed by one module, ``pftau_dr2``, which the link lanes, the
-seed exclusion units and the cone lanes all use.
+``pftau_sram_64x64``, ``pftau_clock_gate`` and ``pftau_sync``. There is no
+shared distance module. The link lanes, the seed exclusion and the cone lanes
+each compute the same saturated distance inside their own pipeline stages, as
+described under Arithmetic.
 
 A region flows through the block as follows. Its track and cluster words are
 written into the free bank of each input buffer. One cycle after the later of
@@ -94,7 +96,7 @@ cluster and adds its pT to that cluster's accumulator. Meanwhile the seed unit
 picks up to six seeds from the charged list. When linking ends, one neutral
 candidate per cluster is written. The cone unit then reads every candidate slot
 in order and broadcasts it to six lanes, one per seed, and the six sums become
-tau words, which wait in the tau SRAM and leave on the tau stream.
+tau words, which pass through the tau SRAM and leave on the tau stream.
 
 Arithmetic
 ==========
@@ -120,24 +122,33 @@ The squared distance of two objects *a* and *b* is::
 Each difference is 11 bits wide, and ``sat6`` clamps it to -32..31, so
 ``dr2`` lies in 0..2048 and fits 12 bits. Because the clamp is not symmetric,
 the order of the operands changes the result for differences of 32 or more,
-and it is fixed for each use:
+and it is fixed for each use. Each use also spreads the distance over two
+pipeline steps of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 14 14 56
 
    * - Use
      - First operand
      - Second operand
+     - Pipeline steps
    * - Linking
      - track
      - cluster
+     - Lane stage 1 takes the saturated differences (as magnitudes) and the
+       pT window. Lane stage 2 squares, adds and tests against
+       ``LINK_DR2_MAX``.
    * - Seed exclusion
      - list entry
      - seed
+     - The max cycle registers every entry's saturated offsets to the leader.
+       The exclusion cycle squares, adds and compares with the radius.
    * - Cone lanes
      - candidate
      - seed
+     - The first lane stage registers the saturated offsets. The second
+       squares, adds and registers the signal and isolation windows.
 
 As an example, take ``ISO_DR2`` = 1000 and a seed at eta 0, phi 0 with pT 40
 (10 GeV, radius 324 from the default table). A candidate at eta 40, phi 0
@@ -151,11 +162,13 @@ Linking
 A track qualifies for a cluster when ``dr2(track, cluster) <= LINK_DR2_MAX``
 and ``lo <= pT <= hi``, where ``lo = (ET * LINK_WIN_LO) >> 4`` and
 ``hi = (ET * LINK_WIN_HI) >> 4``. The products are 22 bits wide. Since no pT
-exceeds 16383, each bound is stored saturated to 15 bits without changing any
-comparison. The bounds are computed once per cluster as it is loaded, so a lane
-only compares. Each track links to the qualifying cluster with the smallest
-``dr2``, and a tie goes to the lower cluster index. A track that qualifies for
-no cluster is not linked.
+exceeds 16383, the lower bound is stored saturated at 16384 and the upper at
+16383 without changing any comparison. The bounds are computed once per
+cluster as it is loaded, so a lane only compares. Each track links to the
+qualifying cluster with the smallest ``dr2``, and a tie goes to the lower
+cluster index. The select works in two stages, first the nearest lane within
+each group of four and then the nearest group, and gives one win bit per
+cluster. A track that qualifies for no cluster is not linked.
 
 Every cluster has an accumulator of the linked track pT, saturating at 16383.
 Both tracks of a pair can link to one cluster, so the accumulator adds both in
@@ -169,7 +182,7 @@ Candidate slots
 
 Candidates sit in fixed slots of the candidate SRAM: track *i* in slot *i* and
 cluster *j* in slot ``TRACKS + j``. A region therefore has ``TRACKS +
-CLUSTERS`` slots (40 at 16 clusters), and an absent object leaves its slot
+CLUSTERS`` slots (44 at 20 clusters), and an absent object leaves its slot
 empty. A slot word holds pT in [13:0], eta in [23:14], phi in [33:24] and a
 present bit in [34].
 
@@ -184,6 +197,15 @@ round then removes the seed and every list entry with ``dr2(entry, seed)`` at
 or below that radius. Seed *k* is the pick of round *k*, and there are six
 rounds, fewer seeds being left when the list runs empty. For example, a 25 GeV
 track (pT 100) falls in bin 3 and gets a radius of 196 by default.
+
+A round takes two cycles. The leader is not found by a 24-way max tree,
+because such a tree followed by the exclusion does not fit a two-cycle round at
+the slow corner in RVT cells. Instead, each track records its pT order as it
+enters the list, one bit for every earlier entry whose pT is at least its own.
+This order matrix lets the max cycle pick the one remaining entry that no other
+remaining entry beats, which also settles ties in favour of the earlier track.
+The same cycle looks up the leader's radius and registers every entry's
+offsets to it, and the exclusion cycle removes the entries in its cone.
 
 Cone lanes
 ----------
@@ -207,12 +229,12 @@ start. At the start pulse the link unit copies ``LINK_DR2_MAX``,
 ``LINK_WIN_LO`` and ``LINK_WIN_HI``, and the seed unit copies ``SEED_PT_MIN``,
 ``ISO_DR2`` and the sixteen ``CONE_DR2`` entries. The seed unit hands each
 seed's radius and the region's ``ISO_DR2`` to the cone lanes, which copy them
-with the seeds at the region's first cone read. These copies are the
-per-region configuration slots. Two regions never share one, because each unit
-has finished with a region's copy before the next start overwrites it (the
-last link pair enters at ``CLUSTERS + 15`` and the seed rounds end at 38, both
-well before the next start at ``P``), and the cone lanes keep their own. A register write
-therefore affects a region either wholly or not at all.
+with the seeds. These copies are the per-region configuration slots. Two
+regions never share one, because each unit has finished with a region's copy
+before the next start overwrites it. The link unit last uses its copy in lane
+stage 2 of pair 11 at ``C + 16``, and the seed rounds end at 38, both before
+the next start at ``P = C + 32``. A register write therefore affects a region
+either wholly or not at all.
 
 Schedule and latency
 ====================
@@ -220,15 +242,15 @@ Schedule and latency
 Arrival rate and start
 ----------------------
 
-The time-multiplexing period is ``P = TRACKS + CLUSTERS + 8`` cycles, which is
-the candidate count plus eight. The arrival rate is defined by the spacing
-of successive regions' last words, which are at least ``P`` cycles apart on
-each stream. A region starts one cycle after the later of its two last words, and
-never sooner than ``P`` cycles after the previous start. At the arrival rate
-the second condition is always met, so every region starts one cycle after its
-own last word, whatever the size of the region before it. A short region that
-follows a full one (one track after 24, say) therefore starts without waiting,
-and the latency bound holds for it.
+The time-multiplexing period is ``P = TRACKS + CLUSTERS + 8`` cycles, 52 at 20
+clusters, which is the candidate count plus eight. The arrival rate is defined
+by the spacing of successive regions' last words, which are at least ``P``
+cycles apart on each stream. A region starts one cycle after the later of its
+two last words, and never sooner than ``P`` cycles after the previous start.
+At the arrival rate the second condition is always met, so every region starts
+one cycle after its own last word, whatever the size of the region before it.
+A short region that follows a full one (one track after 24, say) therefore
+starts without waiting, and the latency bound holds for it.
 
 Traffic faster than that rate is held off by ``trk_ready`` and ``clu_ready``.
 The extra wait of such a region before its start is queueing and is outside the
@@ -248,51 +270,72 @@ transferred at the edge that begins it. ``C`` stands for ``CLUSTERS``.
      - Step
    * - 0
      - Start pulse. Both buffers begin play-out and latch the object counts.
-       The link and seed units copy their configuration.
+       The link and seed units copy their configuration at the end of the
+       cycle.
    * - 3 + i
      - Track *i* leaves the track bank (3 to 26).
    * - 3 + j
-     - Cluster *j* leaves the cluster bank (3 to C + 2) and is loaded into
-       entry *j* with its window bounds.
+     - Cluster *j* leaves the cluster bank (3 to C + 2). Its window bounds
+       are formed in the next cycle, and entry *j* of the cluster bank holds
+       it from 5 + j.
    * - 4 + i
-     - Charged slot *i* is written and track *i* enters the seed list.
+     - Charged slot *i* is written and track *i* enters the seed list with
+       its order bits.
    * - C + 4 + k
-     - Link pair *k* (tracks 2k and 2k + 1) meets every cluster, for the 12
-       pairs up to C + 15. The accumulators load instead of add on pair 0.
+     - Link pair *k* (tracks 2k and 2k + 1) is in the pair register, for the
+       12 pairs up to C + 15. It passes the two lane stages and the two
+       select stages, and reaches the accumulators at C + 8 + k. The
+       accumulators load instead of add on pair 0.
    * - C + 20
-     - Accumulators final, after 4 pipeline stages.
+     - Accumulators final.
    * - 27 + 2r
-     - Seed round *r* picks its maximum, and removes the entries in its cone
-       in the next cycle, up to cycle 38.
-   * - 39
-     - Seeds, radii and the region's ``ISO_DR2`` valid, held until the next
-       region's rounds begin at P + 27 or later.
+     - Seed round *r* picks its leader, and removes the entries in its cone
+       in the next cycle, up to cycle 38. Seed *k* is on the unit's outputs
+       from 28 + 2k, and all six with the region's ``ISO_DR2`` from 38. They
+       hold until the next region's round *k*, at P + 27 + 2k or later.
    * - C + 21 + j
      - Neutral *j* leaves the link unit, and is written to slot TRACKS + j in
        the next cycle. The last is written at 2C + 21.
-   * - 40
-     - Each cone lane copies its seed's valid bit, eta, phi and radius, and
-       ``ISO_DR2``.
    * - 40 + s
      - The cone unit reads slot *s* (up to C + 63) if the slot is present.
-       The data is registered at the end of 41 + s and broadcast to the lanes.
+   * - 41
+     - The read data of slot 0 arrives, and in this cycle each cone lane
+       copies its seed's valid bit, eta, phi and radius, and ``ISO_DR2``.
+   * - 41 + s
+     - The read data of slot *s* is registered at the end of the cycle into
+       the broadcast register, and reaches the lane sums at the end of
+       44 + s.
    * - C + 68
-     - Lane sums final, after 4 pipeline stages.
-   * - C + 69 to C + 76
-     - The six tau words are written to the tau SRAM in consecutive cycles,
-       each read one cycle after its write and sent from registers. The last
-       tau word is on the port in cycle C + 76.
+     - Lane sums final.
+   * - C + 69 to C + 74
+     - The six tau words are on the cone's write port, one a cycle, and are
+       written to the tau SRAM.
+   * - C + 72 to C + 77
+     - Each word is read one cycle after its write, leaves the macro a cycle
+       later, and is on the tau stream from the output register in the cycle
+       after that. ``tau_last`` is on the port in cycle C + 77.
+
+The cone unit copies the seeds at cycle 41 rather than at its first read at
+cycle 40 because of the next region. At minimum spacing that region's lanes
+copy their seeds at ``P + 41 = C + 73``, which is the cycle in which tau word 5
+of this region is formed from lane 5's copy. A copy at cycle 40 would land one
+cycle earlier and give word 5 the next region's seed.
 
 Latency
 -------
 
 Latency runs from the edge that transfers the later last word of a region to
 the edge that transfers its ``tau_last`` word. With the start one cycle after
-the last word and the last tau word sent in cycle ``C + 76``, the latency is
-``77 + C`` cycles. The seed rounds end at 38 whatever the cluster count, so
+the last word and ``tau_last`` on the port in cycle ``C + 77``, the latency is
+``78 + C`` cycles. The seed rounds end at 38 whatever the cluster count, so
 they, and not the clusters, set the cone start at 40. ``C`` enters once, as the
 cone reads ``C`` more slots. The bound is 100 cycles at 16 clusters plus two
 per added cluster.
+
+The plan had ``77 + C``. The extra cycle sits in the tau buffer. A word
+written at cycle *t* is read at *t* + 1, leaves the macro unregistered at
+*t* + 2 and is registered onto the port for *t* + 3, because every output comes
+from a register. The plan had counted two cycles from the write to the port.
 
 .. list-table::
    :header-rows: 1
@@ -306,55 +349,57 @@ per added cluster.
    * - 12
      - 44
      - 41.4
-     - 89
+     - 90
      - 92
-     - 3
+     - 2
    * - 16
      - 48
      - 45.2
-     - 93
+     - 94
      - 100
-     - 7
+     - 6
    * - 20
      - 52
      - 48.9
-     - 97
+     - 98
      - 108
-     - 11
+     - 10
 
-The margin is smallest at 12 clusters, where no stage can be added to the link
-or cone pipelines. At 16 clusters the latency is 87.5 ns.
+The margin is smallest at 12 clusters, where at most two stages could be added
+to the link or cone pipelines. At the set 20 clusters the latency is 92.2 ns,
+and run 001 measured 98 cycles.
 
 Overlap of regions
 ------------------
 
-Region N + 1 starts at ``P`` while region N is still linking its neutrals and
+Region N + 1 starts at ``P`` while region N is still writing its neutrals and
 reading candidates, so several resources are shared in time. Each is safe by
 schedule alone.
 
 * Candidate SRAMs. Region N uses ``u_ram0`` when N is even and ``u_ram1`` when
   it is odd. Region N + 1 writes charged slots from ``P + 4`` into the other
-  RAM, while region N writes its last neutrals until ``2C + 21``. At 16
+  RAM, while region N writes its last neutrals until ``2C + 21``. At 15
   clusters and above the two RAMs are written in the same cycles for up to
-  ``C - 14`` cycles, so each has its own write counter. Region N + 2 writes
-  region N's RAM from ``2P + 4 = 2C + 68``, after region N's last read at
-  ``C + 63``.
+  ``C - 14`` cycles (6 at 20), so each has its own write port control. The
+  neutral bank is taken with neutral 0 at ``C + 21``, before the next start.
+  Region N + 2 writes region N's RAM from ``2P + 4 = 2C + 68``, after region
+  N's last read at ``C + 63``.
 * Neutral slots. Neutral *j* is written at ``C + 22 + j`` and read at
   ``64 + j``, ``42 - C`` cycles later (22 at 20 clusters). Reading slots on a
   fixed schedule keeps this distance for sparse regions, and the SRAM wrapper
   asserts that no address is read and written in one cycle.
-* Cluster bank. Region N + 1 replaces entry *j* at about ``P + 4 + j``, more
-  than 12 cycles after region N's neutral builder has read it. Entries are
-  replaced one at a time in load order, and the valid bits are never cleared
-  all at once.
-* Accumulators. They clear on region N + 1's first link pair at
-  ``P + C + 4``, after region N's last neutral at ``2C + 20``.
+* Cluster bank. Region N + 1 writes entry *j* at ``P + 4 + j``, 16 cycles
+  after region N's neutral read-out has used it at ``C + 20 + j``. Entries
+  are replaced one at a time in load order, and the bank has no valid bits to
+  clear at a new start.
+* Accumulators. They load region N + 1's pair 0 at ``P + C + 8``, after region
+  N's last neutral has read them at ``2C + 19``.
 * Seeds. Region N + 1's seed rounds begin at ``P + 27`` (``C + 59``), before
   region N's last candidate reaches the lanes. The lanes therefore work on
-  their own copy of the seed taken at cycle 40.
-* Cone lanes. Region N's sums are final at ``C + 68``. Region N + 1's first
-  candidate reaches the lanes about ``P + 44 = C + 76``, so the lanes hand
-  their sums to the tau words before then.
+  their own copy of the seed, taken at cycle 41.
+* Cone lanes. Region N's sums are final at ``C + 68`` and are read into tau
+  words up to ``C + 73``. Region N + 1's first candidate reaches the sums at
+  ``P + 44 = C + 76``.
 
 Memories
 ========
@@ -393,74 +438,93 @@ Floorplan
 Outline
 -------
 
-The die is a 2:1 rectangle with its long side south, sized for 53% starting
-utilization counted as sign-off counts it (standard cells and macros over the
-core area). The plan's estimate gives these sizes.
+The die is a 2:1 rectangle with its long side south and a 1.08 um core margin
+on every side. The floorplan script sizes it from the synthesized netlist for
+53% starting utilization, counted as sign-off counts it: standard cells, with
+every flop taken at the area of its scan twin, and macros over the core area.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity
+   * - Quantity (run 001, 20 clusters)
      - Value
-   * - Standard-cell area, scan flops included (estimate)
-     - 6,200 um2
+   * - Standard-cell area with scan flops
+     - 5,525 um2
    * - Macro area, 5 x 8.36 x 28 um
      - 1,170 um2
-   * - Core area at 53%, (6,200 + 1,170) / 0.53
-     - 13,900 um2
-   * - Die, 2:1 with a 1 um core margin on every side
-     - about 170 x 85 um
-   * - Core
-     - about 168 x 83 um
+   * - Core area at 53%, (5,525 + 1,170) / 0.53
+     - 12,630 um2
+   * - Die
+     - 161.9 x 81.3 um
+   * - Core, rounded to whole rows and sites
+     - 159.7 x 79.1 um
 
-The outline depends on ``CLUSTERS``, since the cell area grows by roughly 200
-um2 per cluster. With the outline frozen at 16 clusters, 20 clusters would
-start at 58% and 12 at 47%. The order is therefore fixed. The first synthesis at
-16 clusters and one at another value give the cells per cluster, and a trial
-placement gives the growth from synthesized to placed cells. ``CLUSTERS`` is
-then set, the netlist is synthesized again, and the die is sized from that run
-for 53%. The outline and the RTL are frozen together.
+The plan's estimate of 6,200 um2 of cells was high, and the die came out
+smaller than the 170 x 85 um first drawn. The outline depends on ``CLUSTERS``,
+so the order was fixed. Syntheses at 16 and 20 clusters gave the cells per
+cluster, and a trial placement the growth from synthesized to placed cells.
+``CLUSTERS`` was then set and the die sized from the synthesis at that value.
+Run 001 placed the design at 54.7% utilization. The outline and the RTL are
+frozen together.
 
-Placement
----------
+Macros
+------
 
 ::
 
-    north: cfg_* and cfg_clk (west half), clk and resets (centre), scan_* (east half)
-   +--------------------------------------------------------------------------+
-   | regs, cfg port         seed list and seeds                               |
-   |[clu RAM]                                                                 |
-   |         link lanes and cluster bank  [cand RAM0]   cone lanes 0..5       |
-   |[trk RAM]  (track staging in centre)  [cand RAM1]   tau builder  [tau RAM]|
-   +--------------------------------------------------------------------------+
-    south: trk_* (x 10-55)     clu_* (x 60-105)     tau_* (x 115-160)
+    north: cfg_* and cfg_clk (west), clk and resets (centre), scan_* (east)
+   +----------------------------------------------------------------------+
+   |[clu RAM]                         [cand RAM0]                         |
+   |                                                                      |
+   |   link lanes, cluster bank          cone lanes, seed list,           |
+   |   and track staging                 tau builder                      |
+   |                                                                      |
+   |[trk RAM]                         [cand RAM1]                [tau RAM]|
+   +----------------------------------------------------------------------+
+    south: trk_* (x 9.5-52.4)   clu_* (x 57.1-100.0)   tau_* (x 109.5-152.4)
 
-The link array is the largest unit and both input buffers feed it, so it takes
-the west half. The input SRAMs stand flush with the west edge, pins facing
-east. The candidate pair stands between the link array and the cone lanes, with
-the candidate builder and the cone reader at its pin edge. The tau SRAM stands
-flush with the east edge near the tau pins, pins facing west.
+The macros are placed by rule. Only they are fixed, and the standard cells
+go where the placer puts them, which follows the data flow drawn above.
 
-Every macro keeps its pin edge vertical (orientation R0 or MY), so its M4 pins
-meet horizontal M4 tracks. A macro sits flush with a core edge or at least
-14 um from it, because rows narrower than that beside a macro get no tap
-cells, and has a 2 um halo. Room for about five hold buffers is kept near each
-SRAM's pin edge.
+* The input SRAMs stand flush with the west edge, ``u_trk_buf`` in the south
+  corner and ``u_clu_buf`` in the north corner, pins facing east (MY).
+* The candidate pair stands at the middle of the core width, where the link
+  array ends and the cone lanes begin, pins facing east toward the cone reader
+  (MY). ``u_ram1`` is flush with the south edge and ``u_ram0`` with the north
+  edge.
+* The tau SRAM stands flush with the east edge in the south corner, near the
+  tau pins, pins facing west (R0).
 
-The widest fan-outs are the track pair, which reaches ``2*CLUSTERS`` lanes, and
-the registered candidate, which reaches six lanes one cycle after the read.
-Each source register is placed at the centre of its lanes.
+A macro sits flush with a core edge or at least 14 um from it, because rows
+narrower than that beside a macro get no tap cells. A column of two macros
+kept 14 um from both the south and the north edge would need 28 + 28 + 14 +
+14 = 84 um, more than the 79.1 um core, so each column is split between the
+two halves of the core with one macro flush with each edge. Every macro keeps
+its pin edge vertical and its lower edge on the M4 track grid (offset
+0.012 um, pitch 0.048 um), so its M4 pins meet M4 tracks. Each has a 2 um
+halo, and beyond the halo and its end caps a 3 um soft blockage along the pin
+edge keeps room for about five hold buffers an input. Tap cells are placed
+every 25 um.
+
+The widest fan-outs are the track pair, which reaches ``CLUSTERS`` lanes of two
+tracks each, and the broadcast register, which reaches six lanes one cycle
+after the read. Each source register should sit at the centre of its lanes.
 
 Pins
 ----
 
 The regionizer and the tau sorter share the south channel, so the three wide
 buses sit on the south edge in the regionizer's order: tracks, clusters, taus,
-each LSB first from the west. That is 200 pins (67 for tracks, 67 for
-clusters, 66 for taus) in three windows of 45 um, about 0.67 um apart, or 14
-M5 tracks per pin. The register port and the clocks enter from the north, with
-the scan ports. The north edge carries 80 pins.
+each LSB first from the west with the single-bit ports after the bus. The
+windows are drawn on a 170 um die and scaled to the real width, so each spans
+about 42.9 um and the pins are about 0.64 um apart. That is 200 pins (67 for
+tracks, 67 for clusters, 66 for taus). The register port, the clocks and
+resets, and the scan ports enter from the north, 80 pins spread over 2% to
+45%, 46% to 54% and 55% to 98% of the width. Pins are on M5.
+
+Signals are routed on M2 to M7 and the clock nets on M4 to M7. M1 carries only
+the cell pins and the rails.
 
 Clocking
 ========
@@ -482,13 +546,19 @@ Clocking
      - 10 ns
 
 The uncertainty is 30 ps for setup and 8 ps for hold in both modes, and timing
-is signed off with 5% OCV. The two domains meet only at the register-port
-crossing. The request and done levels each pass a two-stage ``pftau_sync``, and
-the address, write data and read data cross as words held stable while their
-level crosses, so the two clocks are declared asynchronous to each other.
+is signed off with 5% OCV on cells and nets. The two domains meet only at the
+register-port crossing. The request and done levels each pass a two-stage
+``pftau_sync``, and the address, write data and read data cross as words held
+stable while their level crosses.
 
-The port budgets leave these times inside the block, before clock insertion
-delay.
+Port budgets
+------------
+
+The external delays count from the mean clock arrival at the block's
+registers, so the insertion delay does not come out of the block's share. The
+port registers must then stay close to that mean arrival, and every stream
+input is registered at the port. Every output comes straight from a register,
+with the ready and valid outputs passing only an AND with the reset.
 
 .. list-table::
    :header-rows: 1
@@ -501,21 +571,61 @@ delay.
      - 941 - 375 - 30 = 536 ps to the port register
    * - ``trk_ready``, ``clu_ready``
      - 375 ps
-     - 536 ps from the clock edge to the pin
+     - 536 ps from the register to the pin
    * - ``tau_*`` outputs
      - 470 ps
      - 941 - 470 - 30 = 441 ps
    * - Register port, both directions
      - 4 ns
      - 10 - 4 - 0.03 = 5.97 ns
-   * - Scan ports, shift mode
+   * - Scan ports, shift mode, against both clocks
      - 2.5 ns
      - 7.47 ns
 
-The insertion delay to the port registers comes out of the 536 ps and 441 ps,
-so these registers are placed next to their pins. Every stream input is
-registered at the port, and every output comes straight from a register, with
-the ready and valid outputs passing only an AND with the reset.
+Exceptions
+----------
+
+Each exception in the constraints carries its reason. These are all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Paths
+     - Bound
+     - Reason
+   * - ``rst_n``, ``cfg_rst_n`` to the first synchronizer stage
+     - 941 ps, no hold
+     - Asynchronous inputs. One core period bounds the skew of their release
+       across the die.
+   * - ``req_level`` to the core's request synchronizer
+     - 941 ps, no hold
+     - The level enters a two-stage synchronizer, so only its delay needs a
+       bound.
+   * - Request words (``req_write``, ``req_addr``, ``req_wdata``) to the
+       core's registers and the register clock-gate enables
+     - 1400 ps, no hold
+     - The words change with the level and are first used two core cycles
+       after the synchronizer samples it. They are held for the whole access.
+   * - ``done_level`` to the port's done synchronizer
+     - 941 ps, no hold
+     - As for ``req_level``.
+   * - ``done_rdata`` to the ``cfg_clk`` registers
+     - 4 ns, no hold
+     - The word is captured two ``cfg_clk`` cycles after the synchronizer
+       samples the level, and is held until the next read.
+   * - ``scan_in`` and ``scan_out`` in ``func``
+     - 941 ps, no hold from ``scan_in``
+     - The chains carry nothing in this mode, so the ports are bounded like
+       asynchronous ports.
+   * - Functional ports in ``shift``
+     - 10 ns, no hold from inputs
+     - They carry nothing while the chains shift.
+
+The request-word bound ends at registers and clock-gate enables, because in
+``shift`` the scan outputs are timed against both clocks. The register files'
+cell delays get a 10% derate, twice the OCV, since their view is typical only.
+Slew is held to 250 ps, below the library's 320 ps, and fanout to 32.
 
 Resets
 ======
@@ -524,19 +634,20 @@ Resets
 Each passes through its own three-stage synchronizer on both edges, and every
 register resets synchronously from the synchronized reset, because the kit's
 scan flops have no asynchronous reset. The ready, valid and acknowledge
-outputs therefore fall at the third edge of their clock after the reset input
-falls, and are free to rise again from the third edge after it rises. Every
-clock gate is held open while its domain is in reset, so registers behind a
-gate see the reset edges. A reset must last at least 4 cycles of its clock.
+outputs therefore fall just after the third edge of their clock after the reset
+input falls, and are free to rise again from the third edge after it rises.
+Every clock gate is held open while its domain is in reset, so registers
+behind a gate see the reset edges. A reset must last at least 4 cycles of its
+clock.
 
 A core reset alone loses every region in flight, returns the configuration to
 its defaults and clears ``STATUS``. The register port keeps running, and a
 request waits unacknowledged until the core leaves reset. The regionizer and
 the tau sorter are reset with the core and restart both streams at a region
 boundary. A register-port reset alone drops the acknowledge and the request
-level, while the core keeps processing with its configuration. The exact edges,
-and the outcome of an access cut by either reset, are given in Plover-PFTAU
-interface, section Resets.
+level and clears ``cfg_rdata``, while the core keeps processing with its
+configuration. The exact edges, and the outcome of an access cut by either
+reset, are given in Plover-PFTAU interface, section Resets.
 
 The register port's acknowledge stays high until ``cfg_req`` falls and the
 request level has then been low for four ``cfg_clk`` cycles with the done level
@@ -558,9 +669,9 @@ Power grid
 ==========
 
 Standard-cell rails are on M1 and M2. Straps on M5 and M6 reach the rails, and
-M8 and M9 carry the mesh. The block's supply pins are its M9 straps, and
-signals stay on M1 to M7. Each SRAM gets its own grid of M5 and M6 straps over
-its M4 stripes, at about 2 um and 4 um pitch. A single 0.12 um M5 strap over a
+M7, M8 and M9 carry the mesh, with M7 shared with signals. The block's supply
+pins are its M9 straps. Each SRAM gets its own grid of M5 and M6 straps over
+its M4 stripes, at 2.16 um and 4.32 um pitch. A single 0.12 um M5 strap over a
 2 mW macro would drop about 39 mV, and a strap pitch wider than the macro's
 8.2 um stripe length could miss a macro altogether.
 
@@ -576,22 +687,32 @@ clock pin on one tree. ``cfg_clk`` has its own small tree near the register
 port.
 
 Every clock gate is an integrated clock gate whose test enable is ``scan_en``.
-Its enable comes straight from a register, or a shallow function of registers,
-so it settles early in the 941 ps cycle under the SLVT cap. Full load is itself
-mostly gated (the link array works about 16 cycles in 48), so the required 90%
-of flops behind gates would leave idle power near 14 to 20% of full load
-against the 15% limit. We aim at 97% instead. Only the synchronizers, the
-handshake and stage-valid bits and the small state machines run on the free
-clock. The cluster bank, track staging, seed list and lane accumulators are
-gated per entry, and each SRAM clock pin sits behind a gate driven by its read
-or write enable.
+Its enable comes from a register or a shallow function of registers, so it
+settles early in the 941 ps cycle under the SLVT cap. Full load is itself
+mostly gated (the link array works about 16 cycles in 52), so the required 90%
+of flops behind gates would leave idle power near the 15% limit. We aim at 97%
+and clock most registers only when they hold something new:
+
+* Port and lane registers are clocked only for present objects. The input
+  port register takes a word only when it is stored, and masks the bus with
+  its valid, so an idle bus does not toggle it. A link lane runs only for a
+  pair with a track and a present cluster, and a cone lane only for a present
+  candidate and a valid seed. Accumulators and lane sums are clocked on the
+  first pair or slot and on a win or a candidate inside a window.
+* The cluster bank, track staging, seed list and configuration registers are
+  gated per entry, opened by their own write.
+* Region counters and timers are gated while a region is active, from the
+  start pulse to their last event.
+* Each SRAM clock pin sits behind a gate driven by its read or write enable.
+
+Only the synchronizers, the handshake and stage-valid bits and the small state
+machines run on the free clock.
 
 There are 16 scan chains, stitched by location after the first global
-placement. No chain mixes the two clocks, so the ``cfg_clk`` flops (about 80)
-form one chain and the core flops are spread over the other 15 (about 330
-each). No chain ends on the first stage of a synchronizer. The scan ports
-exist in the RTL from the start, with ``scan_out`` tied low until the chains
-are stitched. At 10 ns a shift of the longest chain takes about 3.3 us.
+placement. No chain mixes the two clocks, so the ``cfg_clk`` flops form one
+chain and the core flops are spread over the other 15. No chain ends on the
+first stage of a synchronizer. The scan ports exist in the RTL from the start,
+with ``scan_out`` tied low until the chains are stitched.
 
 SLVT cells are held to 32% of the cell count.
 
@@ -600,33 +721,105 @@ Sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 46 27 27
 
    * - Quantity
      - Plan at 16 clusters
+     - Run 001 at 20 clusters
    * - Flops
      - about 5,000
-   * - Flops on the free clock at 97% gated
-     - at most 150
+     - 7,217
+   * - Synthesized cells
+     -
+     - 33,512
    * - Placed cells
-     - 40,000 to 50,000, about 47,000 expected
+     - 40,000 to 50,000
+     - 35,862
    * - Change per cluster
      - about 1,500 cells
-   * - Distance units (link 32, seed exclusion 24, cone 6)
+     - about 945 cells
+   * - Distance computations (link 2C, seed exclusion 24, cone 6)
      - 62
+     - 70
    * - Signal pins, south and north
+     - 200 and 80
      - 200 and 80
    * - Candidate slots per region
      - 40
+     - 44
 
-Most of the cells are in the link lanes, the seed exclusion units, the cone
-lanes and the hold buffers at the SRAMs.
+Most of the added cells per cluster are in the link lanes and the cluster
+bank.
+
+Verification
+============
+
+The self-checking testbench drives the block at its ports and compares every
+region's six tau words with the reference model, for each configuration that
+can have been in force for that region. Its runs are selected by
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - 36 full regions with last words ``P`` apart. Gives the latency figure
+       and the activity for full-load power.
+   * - ``saturated``
+     - 30 full regions with both streams always valid. Gives the cycles
+       between regions.
+   * - ``partial``
+     - 36 regions with a quarter of the tracks and clusters, at the period.
+   * - ``idle``
+     - No valid input for 400 cycles, with register reads and writes. No tau
+       word may appear.
+   * - ``seeds``
+     - 30 full regions at the period whose seeds jump across the region from
+       one region to the next.
+   * - ``sparse``
+     - Regions of one or two tracks with every cluster among full ones, and
+       regions without tracks or clusters back to back, some with null words.
+   * - ``core_reset``
+     - A core reset in mid-traffic with clusters a region ahead, a read raised
+       during the reset, short resets at nine points of an access, and resets
+       while ``cfg_ack`` is high and ``cfg_req`` still held.
+   * - ``cfg_reset``
+     - Register-port resets at six points of a write handshake during traffic,
+       a reset in the cycle ``cfg_req`` falls, and a read raised during it.
+   * - ``config_writes``
+     - Writes to every configuration register while 40 regions run.
+   * - ``limits``
+     - ``ID``, read-only and unused addresses, null, empty and mixed regions
+       at the arrival rate, overflow of each stream, ``STATUS`` clears, the
+       state that ``STATUS`` shows, and every ``CONE_DR2`` entry in use.
+   * - ``operands``
+     - Operand order at +40 and -40 against a limit of 1000 in all three
+       uses, differences of 23 to 41, coordinate extremes, saturated sums,
+       ties and extreme settings, and seeds on the cone-table bin edges.
+   * - ``random``
+     - Random region sizes, bubbles, regions faster than the rate, and
+       register accesses.
+
+Every run also checks the latency bound, six consecutive tau words with
+``tau_last`` on the sixth, the edges of ready, valid and acknowledge around
+each reset, the register handshake edges of Plover-PFTAU interface (section
+Register port) for every access that no reset disturbs, and that ``cfg_rdata``
+holds while ``cfg_ack`` is high. The RTL carries four assertions, armed once a
+reset has acted: no SRAM address is read and written in one cycle, no
+candidate bank takes a charged and a neutral write in one cycle, a start comes
+only for a complete input bank, and each cone lane's seed copy holds from its
+first use to its tau word. All twelve runs pass on the RTL at 20 clusters.
 
 Measured results
 ================
 
-No run has been made yet. The figures below will come from the records in
-``runs/`` and from the testbench's ``FIGURE`` lines.
+The testbench prints ``FIGURE`` lines, which the sign-off goals read:
+``latency_cycles`` and ``clusters`` from ``workload``, and ``region_cycles``
+and ``region_candidates`` from ``saturated``. Figures come from the records
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -634,27 +827,33 @@ No run has been made yet. The figures below will come from the records in
    * - Target
      - Limit
      - Measured
-   * - Cycles between regions (saturated run)
-     - TRACKS + CLUSTERS + 8
-     - from runs/
-   * - Latency at the set CLUSTERS (workload run)
-     - 100 + 2 (CLUSTERS - 16)
-     - from runs/
-   * - Worst setup and hold slack, both modes
+   * - Cycles between regions (``saturated``)
+     - TRACKS + CLUSTERS + 8 = 52
+     - 52, run 001
+   * - Latency at 20 clusters (``workload``)
+     - 100 + 2 (CLUSTERS - 16) = 108
+     - 98, run 001
+   * - Worst setup slack, func, SS
      - 0 ps or more
-     - from runs/
+     - +26.1 ps with ideal clocks after placement, run 001
+   * - Worst hold slack, both modes
+     - 0 ps or more
+     - not yet measured
    * - Idle over full-load power
      - 15% or less
-     - from runs/
+     - not yet measured
    * - Partial over full-load power
      - 45% or less
-     - from runs/
+     - not yet measured
    * - Flops behind clock gates
      - 90% or more
-     - from runs/
+     - not yet measured
    * - SLVT share of cells
      - 32% or less
-     - from runs/
+     - not yet measured
    * - Static IR drop per rail
      - 3% or less
-     - from runs/
+     - not yet measured
+
+Run 001 stopped at placement. The clock tree, routing and sign-off have not
+been recorded at 20 clusters.
