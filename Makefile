@@ -31,6 +31,8 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 # Every threshold voltage, for netlists whose repairs may take any of them
 ALL_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
+
+.PHONY: picture
 .PHONY: all synth floorplan place cts route final equiv checks early bench ci signoff clean FORCE
 all: synth
 
@@ -151,6 +153,12 @@ dft-cases: $(DFT_NETLIST) $(DFT_CELLS)
 	tests/scan/run_cases.tcl $(DFT_NETLIST) $(DFT_CELLS) $(DFT_MACRO_MODEL) $(DFT_DIR)/cases $(DFT_CASES)
 
 dft: scan xprop dft-cases
+
+# The README's small picture of the final layout
+picture: $(BUILD)/6_final.def
+	@mkdir -p doc/images
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=doc/images/pftau_layout.png IMAGE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml

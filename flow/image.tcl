@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set def_file $::env(IMAGE_DEF)
 set image_file $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set image_width $::env(IMAGE_WIDTH)
+}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
