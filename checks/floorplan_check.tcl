@@ -172,6 +172,9 @@ if {[llength $macros] != 5} {
   fail "[llength $macros] $macro_master macros, not 5"
 }
 set tolerance [expr {round(0.01 * $dbu)}]
+# Macros sit on the M4 track grid in y, so a macro against the south or north edge counts as
+# flush within one track pitch
+set track_tolerance [expr {round(0.048 * $dbu)}]
 set edge_gap [expr {round($macro_edge_gap * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
@@ -186,9 +189,10 @@ foreach inst $macros {
   }
   foreach {side distance} [list west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
     south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]] {
+    set flush [expr {$side in {south north} ? $track_tolerance : $tolerance}]
     if {$distance < -$tolerance} {
       fail "macro $name leaves the core on the $side"
-    } elseif {$distance > $tolerance && $distance < $edge_gap} {
+    } elseif {$distance > $flush && $distance < $edge_gap} {
       fail [format "macro %s is %.2f um from the %s core edge: flush or at least %.0f um" $name [um $distance] $side $macro_edge_gap]
     }
   }
