@@ -209,12 +209,19 @@ proc netlist::chain_targets {net} {
   variable loads
   variable alias
   variable master
+  variable port_direction
   set targets {}
   set front [list [list $net 0]]
   for {set depth 0} {$depth < 32 && [llength $front] > 0} {incr depth} {
     set further {}
     foreach entry $front {
       lassign $entry net inversions
+      # A port buffer drives the scan output's own net; functional outputs on the way are passed
+      set port_base $net
+      regexp {^(.+)\[\d+\]$} $net -> port_base
+      if {$port_base eq "scan_out" && [info exists port_direction($port_base)]} {
+        lappend targets [list port $net $inversions]
+      }
       if {[info exists alias($net)]} {
         foreach port $alias($net) {
           lappend targets [list port $port $inversions]
