@@ -32,7 +32,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 ALL_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 
-.PHONY: picture
+.PHONY: picture views
 .PHONY: all synth floorplan place cts route final equiv checks early bench ci signoff clean FORCE
 all: synth
 
@@ -154,6 +154,20 @@ dft-cases: $(DFT_NETLIST) $(DFT_CELLS)
 
 dft: scan xprop dft-cases
 
+# Hand-off views: abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF,
+# GDS and the constraints
+VIEW_DIR := $(BUILD)/views
+
+views: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	for corner in SS TT FF; do \
+	  FLOW_CORNERS="view $$corner" VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log >&2; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.slow.spef $(BUILD)/6_final.fast.spef $(VIEW_DIR)/
+	cp $(SDC_FILES) $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
 # The README's small picture of the final layout
 picture: $(BUILD)/6_final.def
 	@mkdir -p doc/images
@@ -179,7 +193,7 @@ ci: bench equiv checks checks-test dft early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) power-checks POWER_STAGE=6_final
+	$(MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(BUILD)/6_final.slow.spef
 	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
 
 clean:

@@ -70,12 +70,13 @@ foreach file [concat [list $tech_lef] $cell_lefs $macro_lefs [corner_libs SS] [c
 }
 
 # Corners
-define_corners slow fast
-foreach lib [corner_libs SS] {
-  read_liberty -corner slow $lib
-}
-foreach lib [corner_libs FF] {
-  read_liberty -corner fast $lib
+# A timing view is written in a session with its one corner loaded, so the view scripts name it
+set flow_corners [flow_env FLOW_CORNERS {slow SS fast FF}]
+define_corners {*}[dict keys $flow_corners]
+dict for {corner library_corner} $flow_corners {
+  foreach lib [corner_libs $library_corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 read_lef $tech_lef
