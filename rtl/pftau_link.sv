@@ -500,7 +500,7 @@ module pftau_link
   logic                  local_win   [2][LANES];
   logic [DR2_BITS-1:0]   group_key   [2][GROUPS];
   logic [DR2_BITS-1:0]   s3_key      [2][GROUPS];
-  logic                  s3_local    [2][CLUSTERS];
+  logic [CLUSTERS-1:0]   s3_local    [2];
   logic [PT_BITS-1:0]    s3_pt       [2];
 
   always_comb begin
@@ -552,7 +552,7 @@ module pftau_link
   logic                  s4_clk;
   logic                  group_win [2][GROUPS];
   logic                  cluster_win [2][CLUSTERS];
-  logic                  s4_win    [2][CLUSTERS];
+  logic [CLUSTERS-1:0]   s4_win    [2];
   logic [PT_BITS-1:0]    s4_pt     [2];
 
   always_comb begin
@@ -582,7 +582,11 @@ module pftau_link
   );
 
   always_ff @(posedge s4_clk) begin
-    s4_win <= cluster_win;
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        s4_win[t][c] <= cluster_win[t][c];
+      end
+    end
     s4_pt <= s3_pt;
   end
 
