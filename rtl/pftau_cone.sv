@@ -29,6 +29,39 @@ module pftau_cone
   localparam int LAST_SLOT = SLOTS - 1;
   localparam int TAU_BITS = 53;
 
+  // Region clock
+  // The unit's gate opens with the start pulse and holds for a fixed count that ends after
+  // the last tau word of a region. A later start reloads the count, which keeps
+  // the gate open while regions overlap.
+  localparam int AWAKE_CYCLES = CONE_FIRST_READ + SLOTS + 13;
+  localparam int AWAKE_BITS = $clog2(AWAKE_CYCLES + 1);
+
+  logic                  region_clk;
+  logic [AWAKE_BITS-1:0] awake_count;
+  logic                  awake;
+
+  pftau_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (start | awake),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    if (rst) begin
+      awake_count <= '0;
+      awake <= 1'b0;
+    end else begin
+      if (start) begin
+        awake_count <= AWAKE_BITS'(AWAKE_CYCLES);
+      end else if (awake_count != '0) begin
+        awake_count <= awake_count - 1'b1;
+      end
+      awake <= start | (awake_count > AWAKE_BITS'(1));
+    end
+  end
+
   // Read schedule
   logic [5:0]            lead_count;
   logic                  next_parity;
@@ -53,7 +86,7 @@ module pftau_cone
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       reading <= 1'b0;
       rd_en <= 1'b0;
@@ -67,7 +100,7 @@ module pftau_cone
   logic schedule_clk;
 
   pftau_clock_gate u_schedule_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (start | (lead_count != '0) | reading),
     .reset       (rst),
     .test_enable (scan_en),
@@ -107,7 +140,7 @@ module pftau_cone
   logic count_clk;
 
   pftau_clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (launch),
     .reset       (rst),
     .test_enable (scan_en),
@@ -137,7 +170,7 @@ module pftau_cone
   logic add_last;
   logic add_present;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
@@ -182,7 +215,7 @@ module pftau_cone
   logic [COORD_BITS-1:0] cast_phi;
 
   pftau_clock_gate u_cast_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (read_issued),
     .reset       (rst),
     .test_enable (scan_en),
@@ -202,7 +235,7 @@ module pftau_cone
   logic [PT_BITS-1:0] add_pt;
 
   pftau_clock_gate u_distance_pt_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (cast_present),
     .reset       (rst),
     .test_enable (scan_en),
@@ -210,7 +243,7 @@ module pftau_cone
   );
 
   pftau_clock_gate u_add_pt_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (distance_present),
     .reset       (rst),
     .test_enable (scan_en),
@@ -230,7 +263,7 @@ module pftau_cone
   logic [DR2_BITS-1:0] iso_copy;
 
   pftau_clock_gate u_copy_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (read_first),
     .reset       (rst),
     .test_enable (scan_en),
@@ -271,7 +304,7 @@ module pftau_cone
     // Loading it one cycle after the first read keeps the sixth tau word on this
     // region's seed, because at minimum spacing the next region loads in that word's cycle.
     pftau_clock_gate u_seed_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (read_first),
       .reset       (rst),
       .test_enable (scan_en),
@@ -292,7 +325,7 @@ module pftau_cone
     // Lane stages run only for a present candidate and a valid seed. The sums are
     // clocked on the first slot, to load, and on a candidate inside one of the windows.
     pftau_clock_gate u_distance_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (cast_present & valid),
       .reset       (rst),
       .test_enable (scan_en),
@@ -300,7 +333,7 @@ module pftau_cone
     );
 
     pftau_clock_gate u_window_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (distance_present & valid),
       .reset       (rst),
       .test_enable (scan_en),
@@ -308,7 +341,7 @@ module pftau_cone
     );
 
     pftau_clock_gate u_sum_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (valid & (add_first | (add_present & (in_signal | in_iso)))),
       .reset       (rst),
       .test_enable (scan_en),
@@ -367,7 +400,7 @@ module pftau_cone
   logic [2:0] emit_lane;
   logic       word_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       emitting <= 1'b0;
       emit_lane <= '0;
@@ -387,7 +420,7 @@ module pftau_cone
   end
 
   pftau_clock_gate u_word_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (emitting),
     .reset       (rst),
     .test_enable (scan_en),

@@ -64,6 +64,39 @@ module pftau_link
     return difference[COORD_BITS] ? (~clamped + 1'b1) : clamped;
   endfunction
 
+  // Region clock
+  // The unit's gate opens with the start pulse and holds for a fixed count that ends after
+  // the last neutral of a region has left. A later start reloads the count, which keeps
+  // the gate open while regions overlap.
+  localparam int AWAKE_CYCLES = NEUTRAL_FIRST + CLUSTERS + 2;
+  localparam int AWAKE_BITS = $clog2(AWAKE_CYCLES + 1);
+
+  logic                  region_clk;
+  logic [AWAKE_BITS-1:0] awake_count;
+  logic                  awake;
+
+  pftau_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (start | awake),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    if (rst) begin
+      awake_count <= '0;
+      awake <= 1'b0;
+    end else begin
+      if (start) begin
+        awake_count <= AWAKE_BITS'(AWAKE_CYCLES);
+      end else if (awake_count != '0) begin
+        awake_count <= awake_count - 1'b1;
+      end
+      awake <= start | (awake_count > AWAKE_BITS'(1));
+    end
+  end
+
   // Region timer and counters
   // The counters move only between the start pulse and the neutral arm, so their gate
   // follows the timer, the pair loads and the two streams.
@@ -76,7 +109,7 @@ module pftau_link
   logic                  neutral_arm;
 
   pftau_clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (start | (timer != '0) | pair_load | trk_valid | clu_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -118,7 +151,7 @@ module pftau_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       pair_load <= 1'b0;
       neutral_arm <= 1'b0;
@@ -144,7 +177,7 @@ module pftau_link
   logic [7:0]            config_win_hi;
 
   pftau_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (start),
     .reset       (rst),
     .test_enable (scan_en),
@@ -169,7 +202,7 @@ module pftau_link
   logic [SCALED_BITS-1:0]  hi_lower;
   logic [CLUSTERS-1:0]     load_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       load_valid <= 1'b0;
     end else begin
@@ -178,7 +211,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_load_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (clu_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -226,7 +259,7 @@ module pftau_link
     logic [PT_BITS-1:0]    hi_q;
 
     pftau_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (load_valid & load_select[c]),
       .reset       (rst),
       .test_enable (scan_en),
@@ -260,7 +293,7 @@ module pftau_link
     logic [COORD_BITS-1:0] phi_q;
 
     pftau_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (trk_valid & (trk_index == INDEX_BITS'(i))),
       .reset       (rst),
       .test_enable (scan_en),
@@ -317,7 +350,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_pair_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (pair_load & pair_has_track),
     .reset       (rst),
     .test_enable (scan_en),
@@ -349,7 +382,7 @@ module pftau_link
   logic s4_valid;
   logic s4_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
       pair_first <= 1'b0;
@@ -400,7 +433,7 @@ module pftau_link
     end
 
     pftau_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (pair_valid & lane_present[c]),
       .reset       (rst),
       .test_enable (scan_en),
@@ -446,7 +479,7 @@ module pftau_link
     end
 
     pftau_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (s1_valid & (lane_present[c] | s1_first)),
       .reset       (rst),
       .test_enable (scan_en),
@@ -471,7 +504,7 @@ module pftau_link
   logic [PT_BITS-1:0]    s2_pt [2];
 
   pftau_clock_gate u_s1_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (pair_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -479,7 +512,7 @@ module pftau_link
   );
 
   pftau_clock_gate u_s2_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (s1_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -531,7 +564,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_s3_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (s2_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -574,7 +607,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_s4_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (s3_valid),
     .reset       (rst),
     .test_enable (scan_en),
@@ -608,7 +641,7 @@ module pftau_link
     assign sum = (PT_BITS+2)'(base) + (PT_BITS+2)'(even_pt) + (PT_BITS+2)'(odd_pt);
 
     pftau_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (s4_first | (s4_valid & (s4_win[0][c] | s4_win[1][c]))),
       .reset       (rst),
       .test_enable (scan_en),
@@ -628,7 +661,7 @@ module pftau_link
   logic [ENTRY_BITS-1:0] neutral_index;
   logic [INDEX_BITS-1:0] neutral_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       neutral_run <= 1'b0;
       neu_valid <= 1'b0;
@@ -643,7 +676,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (neutral_arm | neutral_run),
     .reset       (rst),
     .test_enable (scan_en),
@@ -686,7 +719,7 @@ module pftau_link
   end
 
   pftau_clock_gate u_neutral_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (neutral_run),
     .reset       (rst),
     .test_enable (scan_en),

@@ -55,6 +55,19 @@ module pftau_regs
     end
   end
 
+  // Access clock
+  // Every register write and read capture happens in an access cycle, so the
+  // register gates sit behind one gate that opens only then.
+  logic access_clk;
+
+  pftau_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (req_synced & ~done_level),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // Write strobes
   logic write_status;
   logic write_seed_pt_min;
@@ -98,7 +111,7 @@ module pftau_regs
   logic seed_pt_min_clk;
 
   pftau_clock_gate u_seed_pt_min_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (write_seed_pt_min),
     .reset       (rst),
     .test_enable (scan_en),
@@ -117,7 +130,7 @@ module pftau_regs
   logic link_dr2_max_clk;
 
   pftau_clock_gate u_link_dr2_max_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (write_link_dr2_max),
     .reset       (rst),
     .test_enable (scan_en),
@@ -137,7 +150,7 @@ module pftau_regs
   logic link_win_hi_clk;
 
   pftau_clock_gate u_link_win_lo_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (write_link_win_lo),
     .reset       (rst),
     .test_enable (scan_en),
@@ -145,7 +158,7 @@ module pftau_regs
   );
 
   pftau_clock_gate u_link_win_hi_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (write_link_win_hi),
     .reset       (rst),
     .test_enable (scan_en),
@@ -172,7 +185,7 @@ module pftau_regs
   logic iso_dr2_clk;
 
   pftau_clock_gate u_iso_dr2_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (write_iso_dr2),
     .reset       (rst),
     .test_enable (scan_en),
@@ -192,7 +205,7 @@ module pftau_regs
     logic cone_clk;
 
     pftau_clock_gate u_cone_gate (
-      .clk         (clk),
+      .clk         (access_clk),
       .enable      (write_cone_dr2[i]),
       .reset       (rst),
       .test_enable (scan_en),
@@ -238,7 +251,7 @@ module pftau_regs
   logic rdata_clk;
 
   pftau_clock_gate u_rdata_gate (
-    .clk         (clk),
+    .clk         (access_clk),
     .enable      (read_access),
     .reset       (rst),
     .test_enable (scan_en),

@@ -27,6 +27,39 @@ module pftau_seed
 
   localparam int LAST_LEAD_CYCLE = SEED_FIRST_ROUND - 1;
 
+  // Region clock
+  // The unit's gate opens with the start pulse and holds for a fixed count that ends after
+  // the last exclusion round. A later start reloads the count, which keeps
+  // the gate open while regions overlap.
+  localparam int AWAKE_CYCLES = SEED_FIRST_ROUND + 2 * SEEDS + 3;
+  localparam int AWAKE_BITS = $clog2(AWAKE_CYCLES + 1);
+
+  logic                  region_clk;
+  logic [AWAKE_BITS-1:0] awake_count;
+  logic                  awake;
+
+  pftau_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (start | awake),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    if (rst) begin
+      awake_count <= '0;
+      awake <= 1'b0;
+    end else begin
+      if (start) begin
+        awake_count <= AWAKE_BITS'(AWAKE_CYCLES);
+      end else if (awake_count != '0) begin
+        awake_count <= awake_count - 1'b1;
+      end
+      awake <= start | (awake_count > AWAKE_BITS'(1));
+    end
+  end
+
   // Round control
   logic [4:0]       lead_count;
   logic [SEEDS-1:0] max_round;
@@ -39,14 +72,14 @@ module pftau_seed
   logic round_clk;
 
   pftau_clock_gate u_round_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (start | (lead_count != '0) | round_max | round_exclude),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       round_max <= 1'b0;
       round_exclude <= 1'b0;
@@ -91,7 +124,7 @@ module pftau_seed
   logic [DR2_BITS-1:0] cone_copy [16];
 
   pftau_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (start),
     .reset       (rst),
     .test_enable (scan_en),
@@ -124,7 +157,7 @@ module pftau_seed
     assign entry_write = trk_valid & (trk_index == INDEX_BITS'(i));
 
     pftau_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (entry_write),
       .reset       (rst),
       .test_enable (scan_en),
@@ -217,7 +250,7 @@ module pftau_seed
   logic signed [5:0]   cut_phi [TRACKS];
 
   pftau_clock_gate u_leader_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (round_max),
     .reset       (rst),
     .test_enable (scan_en),
@@ -225,7 +258,7 @@ module pftau_seed
   );
 
   pftau_clock_gate u_cut_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (round_max & leader_found),
     .reset       (rst),
     .test_enable (scan_en),
@@ -267,7 +300,7 @@ module pftau_seed
   assign mask_enable = start | trk_valid | round_exclude;
 
   pftau_clock_gate u_mask_gate (
-    .clk         (clk),
+    .clk         (region_clk),
     .enable      (mask_enable),
     .reset       (rst),
     .test_enable (scan_en),
@@ -297,7 +330,7 @@ module pftau_seed
     logic [DR2_BITS-1:0]   radius;
 
     pftau_clock_gate u_seed_gate (
-      .clk         (clk),
+      .clk         (region_clk),
       .enable      (max_round[k]),
       .reset       (rst),
       .test_enable (scan_en),
