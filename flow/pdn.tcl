@@ -29,12 +29,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grid: dense M5/M6 straps over the M4 stripes, so a 2 mW macro adds little drop
+# Each SRAM carries its own M7 straps up to the M8 mesh. The core M7 straps fall where their pitch
+# puts them, and one in a halo is missed by the SRAM's M6 straps, which end at its last M5 strap.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
   -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 strap sram M5 $macro_m5_strap
 strap sram M6 $macro_m6_strap
+strap sram M7 $macro_m7_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen

@@ -53,10 +53,12 @@ set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.096 21.6 2.0}
-set m8_strap {1.6 1.0 21.6 4.0}
+# M8 at half the M7 and M9 pitch shortens the M7 runs from each SRAM's straps to the mesh
+set m8_strap {1.6 1.0 10.8 4.0}
 set m9_strap {1.6 1.0 21.6 8.0}
 set macro_m5_strap {0.12 0.072 2.16 0.5}
 set macro_m6_strap {0.288 0.096 4.32 0.7}
+set macro_m7_strap {0.544 0.096 4.18 1.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
