@@ -58,10 +58,15 @@ set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 8.0 * $c)) / 4.0}]
 set core_height [snap [expr {$die_height - 2.0 * $core_margin}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# Once the RTL is frozen the outline is too, and the netlist's share of it is only reported
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
-puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -12,6 +12,8 @@ set site_name asap7sc7p5t
 set target_utilization 0.53
 set die_aspect 2.0
 set core_margin 1.08
+# Outline frozen with the RTL at 20 clusters: the core that run 004's netlist fills to 53.0%
+set frozen_core {160.704 79.380}
 set macro_halo 2.0
 set macro_edge_gap 14.0
 set row_height 0.27
