@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row a run that decided something. Slack is at the SS corner in the func
-mode; "ideal" marks timing before the clock tree.
+One row a run that decided something. Setup slack is at the SS corner and hold
+at the FF corner; "ideal" marks timing before the clock tree. Area is the
+area of cells and macros, from the sign-off where it ran, else from the flow's report.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ mode; "ideal" marks timing before the clock tree.
      - not routed
      - not routed
      - 5,958
-     - :doc:`001-cluster-sizing`
+     - Run 001: sizing the cluster count
    * - 001b
      - 20
      - placement
@@ -36,4 +37,34 @@ mode; "ideal" marks timing before the clock tree.
      - not routed
      - not routed
      - 6,902
-     - :doc:`001-cluster-sizing`
+     - Run 001: sizing the cluster count
+   * - 002
+     - 20
+     - sign-off
+     - +36.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,178
+     - Run 002: first layout to GDS and first whole sign-off
+   * - 003
+     - 20
+     - GDS, partial sign-off
+     - +28.7 (flow)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - 0
+     - not recorded
+     - Run 003: power ratios and the SRAM grid
+   * - 004
+     - 20
+     - sign-off
+     - +35.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 7,328
+     - Run 004: whole sign-off with the region gates and the SRAM grid
