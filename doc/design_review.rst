@@ -91,7 +91,8 @@ changes have not had a review of their own.
        161.9 x 81.3 um die, placed at 54.7%.
      - CI floorplan check of utilization and aspect ratio on the placed
        design
-     - not yet run
+     - passes: 53.0% at the floorplan, die 162.864 x 81.540 um, frozen in
+       run 004
    * - R6
      - Every register resets through its D input and needs clock edges during
        reset. A gate whose enable register starts at 0 passes no edge, and the
@@ -102,8 +103,9 @@ changes have not had a review of their own.
        reset lasts at least 4 cycles.
      - ``core_reset`` on the RTL, then on the placed netlist from random and
        all-ones start states, and the four-state reset simulation
-     - passes on RTL (bench, 1 run). Netlist and four-state runs not yet
-       run.
+     - passes on RTL, on the synthesized and final netlists from random and
+       all-ones starts (sign-off gatesim), and in the four-state reset check,
+       run 004
    * - R7
      - Full load is itself mostly gated (the link lanes work 16 cycles in
        48). At the 90% floor, the ungated flops, the clock trunk and leakage
@@ -114,7 +116,9 @@ changes have not had a review of their own.
        enable.
      - ``workload``, ``partial`` and ``idle`` power on the first placed
        netlist, with the ratios in that run's record
-     - not yet run. The three runs pass on RTL.
+     - idle 21.0% of full load on the routed layout of run 002 (fail), then
+       7.8% after region gates ahead of the fine gates, with partial at
+       43.4% and 99.1% of flops gated, run 004
    * - R8
      - The latency table counted the cluster count twice and claimed 7
        cycles of margin. The seed rounds set the cone start, so the latency
@@ -157,9 +161,11 @@ changes have not had a review of their own.
        macro's 8.2 um stripe length can miss a macro.
      - minor
      - Each SRAM gets its own grid of M5 and M6 straps at about 2 um and 4 um
-       pitch.
+       pitch, and two M7 strap pairs of its own, because the core M7 pitch
+       is wider than a macro with its halo (run 002 measured 10.6% at a
+       candidate SRAM reached through one via array).
      - Grid and IR checks of the sign-off run
-     - not yet run
+     - fails at 10.6% in run 002; passes at 1.06% in run 004
    * - R12
      - The arrival rate was counted between region starts. With regions 48
        cycles apart by their first words, a full region whose last track

@@ -447,26 +447,30 @@ every flop taken at the area of its scan twin, and macros over the core area.
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity (run 001, 20 clusters)
+   * - Quantity (run 004, 20 clusters, frozen)
      - Value
    * - Standard-cell area with scan flops
-     - 5,525 um2
+     - 5,589 um2
    * - Macro area, 5 x 8.36 x 28 um
      - 1,170 um2
-   * - Core area at 53%, (5,525 + 1,170) / 0.53
-     - 12,630 um2
-   * - Die
-     - 161.9 x 81.3 um
+   * - Core area at 53%, (5,589 + 1,170) / 0.53
+     - 12,753 um2
    * - Core, rounded to whole rows and sites
-     - 159.7 x 79.1 um
+     - 160.704 x 79.380 um
+   * - Die
+     - 162.864 x 81.540 um
 
 The plan's estimate of 6,200 um2 of cells was high, and the die came out
 smaller than the 170 x 85 um first drawn. The outline depends on ``CLUSTERS``,
 so the order was fixed. Syntheses at 16 and 20 clusters gave the cells per
-cluster, and a trial placement the growth from synthesized to placed cells.
-``CLUSTERS`` was then set and the die sized from the synthesis at that value.
-Run 001 placed the design at 54.7% utilization. The outline and the RTL are
-frozen together.
+cluster (run 001), and a trial placement the growth from synthesized to placed
+cells. ``CLUSTERS`` was then set to 20 and the die sized from the synthesis at
+that value.
+
+The RTL and the outline are frozen from run 004. The floorplan script now
+takes the frozen core size from its settings and only reports the share that
+the netlist fills. An RTL change from here on needs a reason from a report, a
+review or a failing test, recorded in the runs.
 
 Macros
 ------
@@ -669,11 +673,18 @@ Power grid
 ==========
 
 Standard-cell rails are on M1 and M2. Straps on M5 and M6 reach the rails, and
-M7, M8 and M9 carry the mesh, with M7 shared with signals. The block's supply
-pins are its M9 straps. Each SRAM gets its own grid of M5 and M6 straps over
-its M4 stripes, at 2.16 um and 4.32 um pitch. A single 0.12 um M5 strap over a
-2 mW macro would drop about 39 mV, and a strap pitch wider than the macro's
-8.2 um stripe length could miss a macro altogether.
+M7, M8 and M9 carry the mesh, with M7 shared with signals. M8 straps stand at
+10.8 um and M9 straps at 21.6 um. The block's supply pins are its M9 straps.
+Each SRAM gets its own grid of M5 and M6 straps over its M4 stripes, at 2.16 um
+and 4.32 um pitch, and two pairs of M7 straps of its own that join that grid to
+M8. A single 0.12 um M5 strap over a 2 mW macro would drop about 39 mV, and a
+strap pitch wider than the macro's 8.2 um stripe length could miss a macro
+altogether.
+
+The macros' own M7 straps matter because the core M7 pitch (21.6 um) is wider
+than a macro with its halo (12.4 um). Without them, whether a macro reached M7
+depended on where that pitch fell: the two candidate SRAMs each reached it
+through one via array, and run 002 measured 74.5 mV (10.6%) on VDD there.
 
 The limit is 3% static drop per rail at the typical corner, 21 mV at 0.7 V.
 Each macro is taken at 2 mW (about 2.9 mA) for the IR analysis, which makes the
@@ -704,9 +715,21 @@ and clock most registers only when they hold something new:
 * Region counters and timers are gated while a region is active, from the
   start pulse to their last event.
 * Each SRAM clock pin sits behind a gate driven by its read or write enable.
+* The link, seed and cone units and the configuration registers each have one
+  region gate on the main tree, ahead of all their fine gates. It opens with
+  the start pulse (or, in the registers, with the access) and stays open for
+  a window counted from the last start: 2 CLUSTERS + 23 cycles in the link,
+  42 in the seed unit and SLOTS + 53 in the cone. A new start reloads the
+  window, so overlapping regions keep it open. With no region in flight the
+  clock then stops at four gates instead of reaching every fine gate.
 
-Only the synchronizers, the handshake and stage-valid bits and the small state
-machines run on the free clock.
+Only the synchronizers, the handshake and stage-valid bits, the input port
+side, the sequencer and the small state machines run on the free clock.
+
+The region gates were added after run 002, where the tree to every fine gate
+kept toggling with no region in flight and idle power came to 21% of full
+load. They cost a level of the tree (about 60 ps of insertion delay) and some
+clock power at full and partial load.
 
 There are 16 scan chains, stitched by location after the first global
 placement. No chain mixes the two clocks, so the ``cfg_clk`` flops form one
@@ -829,31 +852,31 @@ in ``runs/``.
      - Measured
    * - Cycles between regions (``saturated``)
      - TRACKS + CLUSTERS + 8 = 52
-     - 52, run 001
+     - 52, run 004
    * - Latency at 20 clusters (``workload``)
      - 100 + 2 (CLUSTERS - 16) = 108
-     - 98, run 001
+     - 98, run 004
    * - Worst setup slack, func, SS
      - 0 ps or more
-     - +26.1 ps with ideal clocks after placement, run 001
+     - +35.7 ps, run 004
    * - Worst hold slack, both modes
      - 0 ps or more
-     - not yet measured
+     - +7.3 ps at FF, run 004
    * - Idle over full-load power
      - 15% or less
-     - not yet measured
+     - 7.8%, run 004
    * - Partial over full-load power
      - 45% or less
-     - not yet measured
+     - 43.4%, run 004
    * - Flops behind clock gates
      - 90% or more
-     - not yet measured
+     - 99.1%, run 004
    * - SLVT share of cells
      - 32% or less
-     - not yet measured
+     - 6.3%, run 004
    * - Static IR drop per rail
      - 3% or less
-     - not yet measured
+     - 1.06%, run 004
 
-Run 001 stopped at placement. The clock tree, routing and sign-off have not
-been recorded at 20 clusters.
+Power and drop figures rest on the macros' typical-only views and their 2 mW
+allowance, so they are estimates.
