@@ -169,8 +169,10 @@ Power
 The block keeps its static IR drop within 3% per rail, measured from its M9
 supply pins, so the chip's own drop to those pins adds to it and must come out
 of the chip's share. The testbench's full-load, partial-load and idle runs give
-the three power figures for the hand-off. The three runs pass on the RTL, but
-no power has been measured yet. The figures will come from ``runs/``.
+the three power figures for the hand-off. They are standard-cell power at the
+TT corner on the routed layout of run 004, with extracted parasitics and the
+activity of the gate-level runs; the macros add about 20 mW by their own
+estimate, which is not part of the ratios.
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +184,22 @@ no power has been measured yet. The figures will come from ``runs/``.
    * - Full load
      - full regions at the period
      - 
-     - from runs/
+     - 7.342 mW
    * - Partial load
      - a quarter of the tracks and clusters
      - 45% of full load
-     - from runs/
+     - 3.183 mW (43.4%)
    * - Idle
      - clock running, no valid input
      - 15% of full load
-     - from runs/
+     - 0.574 mW (7.8%)
 
 Views
 =====
 
-The Makefile builds these views from the final layout.
+``make views`` builds these views from the final layout into
+``build/pftau/views``. Each Liberty view is written in a session with only its
+own corner loaded, and without the neighbours' input drivers.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +220,7 @@ The Makefile builds these views from the final layout.
    * - SDC
      - One constraint file for each mode, ``func`` and ``shift``.
    * - Pin order
-     - Pin names, edges and positions.
+     - Pin names, edges, positions and layers, west to east on each edge.
    * - Power
      - The full, partial and idle figures above.
 

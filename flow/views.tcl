@@ -19,4 +19,37 @@ read_spef $build_dir/6_final.slow.spef
 write_timing_model -library_name pftau_$view_corner -cell_name pftau $view_dir/pftau_$view_corner.lib
 if {$view_corner eq "SS"} {
   write_abstract_lef $view_dir/pftau.lef
+
+  # Pin order: name, edge, centre and layer of every signal pin, west to east and south to north
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y <= [$die yMin] + $dbu} {
+          set edge south
+        } elseif {$y >= [$die yMax] - $dbu} {
+          set edge north
+        } elseif {$x <= [$die xMin] + $dbu} {
+          set edge west
+        } else {
+          set edge east
+        }
+        lappend rows [list [$term getName] $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set pins [open $view_dir/pftau_pins.csv w]
+  puts $pins "pin,edge,x_um,y_um,layer"
+  foreach row [lsort -real -index 3 [lsort -real -index 2 $rows]] {
+    puts $pins [format "%s,%s,%.3f,%.3f,%s" {*}$row]
+  }
+  close $pins
 }
