@@ -1020,6 +1020,27 @@ module pftau_tb;
     schedule_start(40);
     queue_paced();
     drain(PERIOD + 400);
+
+    // Idle core reset after an odd number of starts
+    core_reset(4);
+    wait_cycles(8);
+
+    // Mid-traffic core reset after three starts, with the fourth cluster region complete in its bank
+    schedule_start(60);
+    for (int r = 0; r < 5; r++) begin
+      region_of(TRACKS, CLUSTERS);
+      queue_paced();
+    end
+    reset_edge = next_last_edge - 3 * PERIOD + 20;
+    for (int i = 0; i < source_clu.size(); i++) source_clu[i].earliest = source_clu[i].earliest - 40;
+    wait (cycle >= reset_edge);
+    core_reset(12);
+    schedule_start(TRACKS);
+    for (int r = 0; r < 3; r++) begin
+      region_of(TRACKS, CLUSTERS);
+      queue_paced();
+    end
+    drain(4 * PERIOD + 400);
   endtask
 
   // R10: register-port reset in mid-handshake, with traffic running
@@ -1324,6 +1345,7 @@ module pftau_tb;
     drain(2 * PERIOD + 400);
 
     saturation_sweep();
+    exclusion_sweep();
   endtask
 
   // Differences of 23 to 41 in either sign and axis, for linking, seed exclusion and both cone orders.
@@ -1359,6 +1381,40 @@ module pftau_tb;
       queue_paced();
     end
     drain(30 * PERIOD + 400);
+  endtask
+
+  // Seed exclusion just inside the clamp. Five leader and follower pairs a region, far apart, with the
+  // follower 25 to 31 away from its leader in one axis and every list index taking a follower at least once
+  // per sign and axis. A radius of 1000 excludes every follower (961 at most), while a difference
+  // clamped to -32 (1024) would leave it to become the next seed ahead of the next leader.
+  task automatic exclusion_sweep();
+    config_t c = default_config();
+
+    c.seed_pt_min = 14'd100;
+    for (int i = 0; i < 16; i++) c.cone_dr2[i] = 12'd1000;
+    write_config(c);
+    schedule_start(40);
+    for (int variant = 0; variant < 4; variant++) begin
+      int axis = variant % 2;
+      int sign = (variant < 2) ? -1 : 1;
+      for (int r = 0; r < 5; r++) begin
+        logic [63:0] slots [TRACKS];
+        for (int i = 0; i < TRACKS; i++) slots[i] = near_word(random_range(1, 60), 450, -450, 20);
+        for (int g = 0; g < 5; g++) begin
+          int follower = (5 * r + g) % TRACKS;
+          int leader = (follower + 12) % TRACKS;
+          int d = sign * (25 + (5 * r + g) % 7);
+          int eta = -400 + 120 * g;
+          int phi = -300 + 100 * g;
+          slots[leader] = object_word(2000 - 200 * g, eta, phi);
+          slots[follower] = object_word(1900 - 200 * g, eta + ((axis == 0) ? d : 0), phi + ((axis == 1) ? d : 0));
+        end
+        foreach (slots[i]) gen_trk.push_back(slots[i]);
+        gen_clu.push_back(object_word(300, -400, -300));
+        queue_paced();
+      end
+    end
+    drain(22 * PERIOD + 400);
   endtask
 
   // Random sizes, bubbles, queued regions and configuration writes
