@@ -807,8 +807,10 @@ can have been in force for that region. Its runs are selected by
        regions without tracks or clusters back to back, some with null words.
    * - ``core_reset``
      - A core reset in mid-traffic with clusters a region ahead, a read raised
-       during the reset, short resets at nine points of an access, and resets
-       while ``cfg_ack`` is high and ``cfg_req`` still held.
+       during the reset, short resets at nine points of an access, resets
+       while ``cfg_ack`` is high and ``cfg_req`` still held, and resets after
+       an odd number of regions, idle and with a complete cluster region
+       waiting in a bank.
    * - ``cfg_reset``
      - Register-port resets at six points of a write handshake during traffic,
        a reset in the cycle ``cfg_req`` falls, and a read raised during it.
@@ -820,8 +822,10 @@ can have been in force for that region. Its runs are selected by
        state that ``STATUS`` shows, and every ``CONE_DR2`` entry in use.
    * - ``operands``
      - Operand order at +40 and -40 against a limit of 1000 in all three
-       uses, differences of 23 to 41, coordinate extremes, saturated sums,
-       ties and extreme settings, and seeds on the cone-table bin edges.
+       uses, differences of 23 to 41, list-entry-minus-seed differences of 25
+       to 31 against a cone radius of 1000 at every list index, coordinate
+       extremes, saturated sums, ties and extreme settings, and seeds on the
+       cone-table bin edges.
    * - ``random``
      - Random region sizes, bubbles, regions faster than the rate, and
        register accesses.
@@ -835,6 +839,14 @@ reset has acted: no SRAM address is read and written in one cycle, no
 candidate bank takes a charged and a neutral write in one cycle, a start comes
 only for a complete input bank, and each cone lane's seed copy holds from its
 first use to its tau word. All twelve runs pass on the RTL at 20 clusters.
+
+The sign-off's mutant check caught 27 of 30 drawn mutants and 19 of 20 in
+control logic after the last bench changes. The survivors change nothing at
+the ports: a tau-memory read in the first reset cycle whose data is never
+used, a condition (``add_valid && add_last``) whose second term implies the
+first, a clock gate held open, and the read word also loaded on writes and
+during a core reset, which the port never captures except for a read cut by a
+core reset, whose data the interface leaves unspecified.
 
 Measured results
 ================

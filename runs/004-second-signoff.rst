@@ -88,3 +88,17 @@ stay open at the 52-cycle partial rate because their windows are longer.
 Figures: 39,899 placed cells, 6,158 um2 of cells, utilization 57.8% on a
 162.864 x 81.540 um die (core 160.704 x 79.380 um, 53.0% at the floorplan),
 7,239 flops.
+
+Better tests after run 004
+--------------------------
+
+Two checks were added to the bench: a core reset after an odd number of
+regions (idle, and with a complete cluster region waiting in a bank) in
+``core_reset``, and list-entry-minus-seed differences of 25 to 31 on both
+axes against a cone radius of 1000 at every list index in ``operands``. With
+them the mutant check alone (``--only mutants``) caught 27 of 30 (90%) and 19
+of 20 in control logic; survivors 7 and 22 are caught by ``core_reset`` and
+``operands``. Survivor 2 also changes nothing the interface lets a test see:
+the read word is then loaded on writes and during a core reset as well, but
+the port captures it only when a read is acknowledged, and the one read that
+could see the reload is a read cut by a core reset, whose data is unspecified.
