@@ -124,8 +124,25 @@ checks: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 	GATING_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/gating.tcl
 
 # The floorplan check must fail on a placement with a moved pin
-checks-test: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def power-checks-test
+checks-test: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def power-checks-test flow-checks-test
 	FLOORPLAN_CHECK_SELFTEST=1 $(OPENROAD) checks/floorplan_check.tcl
+
+# The flow's own checks must stop a stage on each bad input
+FLOW_CASE_DIR := $(BUILD)/flow_cases
+define flow_case
+	@mkdir -p $(FLOW_CASE_DIR)
+	@if FLOW_CASE=$(1) SDC_FUNC=$(2) $(PNR) tests/flow/flow_case.tcl > $(FLOW_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "flow case $(1): the flow passed a bad input" >&2; exit 1; fi
+	@grep -q '$(3)' $(FLOW_CASE_DIR)/$(1).log || { \
+	  tail -20 $(FLOW_CASE_DIR)/$(1).log >&2; echo "flow case $(1): failed without '$(3)'" >&2; exit 1; }
+	@echo "flow case $(1): fails as it must: $$(grep -m1 '$(3)' $(FLOW_CASE_DIR)/$(1).log)"
+endef
+
+flow-checks-test: $(BUILD)/3_place.odb
+	$(call flow_case,unmatched_constraint,tests/cases/flow_unmatched_constraint.sdc,constraint without a target)
+	$(call flow_case,unconstrained_endpoint,tests/cases/flow_unconstrained_endpoint.sdc,FLOW-ERROR: [0-9]* unconstrained endpoints)
+	$(call flow_case,unconnected_supply,$(SDC_FUNC),supply pin .* is unconnected)
+	$(call flow_case,illegal_macro,$(SDC_FUNC),DPL-0033)
 
 include tools/power.mk
 include tools/dft.mk
@@ -138,7 +155,7 @@ DFT_MACRO_MODEL := tb/fakeregfile_64x64.sv
 DFT_CASES := $(sort $(wildcard tests/cases/scan_*.tcl tests/cases/xprop_*.tcl))
 export DFT_TIMEOUT := 60
 
-.PHONY: scan xprop dft-cases dft checks-test
+.PHONY: scan xprop dft-cases dft checks-test flow-checks-test
 
 $(DFT_CELLS): tests/scan/cell_models.tcl
 	tests/scan/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)
