@@ -890,5 +890,6 @@ in ``runs/``.
      - 3% or less
      - 1.06%, run 004
 
-Power and drop figures rest on the macros' typical-only views and their 2 mW
-allowance, so they are estimates.
+Run 005 rebuilt the block from a clean checkout, repeated these figures and
+ended in SIGNOFF PASS. Power and drop figures rest on the macros' typical-only
+views and their 2 mW allowance, so they are estimates.

@@ -68,3 +68,13 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,328
      - Run 004: whole sign-off with the region gates and the SRAM grid
+   * - 005
+     - 20
+     - sign-off, SIGNOFF PASS
+     - +35.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 7,328
+     - Run 005: whole sign-off from a clean checkout
