@@ -78,3 +78,6 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,328
      - Run 005: whole sign-off from a clean checkout
+
+``signoff.csv`` beside this table holds the main figures of run 004, written by
+the sign-off command's ``--record``; run 005's record check compared against it.
