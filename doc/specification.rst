@@ -15,7 +15,7 @@ around each seed. Six tau words leave for every region.
 
 The block is one flat level, ``pftau``, built on ASAP7 for a 941 ps clock
 (1.0625 GHz) at the SS corner (0.63 V, 100 C). It holds five 64x64
-register-file macros and, by the requirements, about 49,000 placed cells. A
+register-file macros and 39,899 placed cells at 20 clusters (run 005). A
 sign-off run of that size fits the machine comfortably, and a partition would
 only add port budgets, views and a second power grid, so we keep it flat.
 
@@ -27,9 +27,13 @@ and saturation, and the tau words match the reference model bit for bit.
 The sizes live in ``pftau_pkg``. ``TRACKS`` is 24 and ``SEEDS`` is 6.
 ``CLUSTERS`` is the sizing parameter, planned at 16 and accepted from 12 to 20.
 It was set after the first synthesis to the value whose placed cell count
-comes nearest 49,000. Run 001 placed 30,789 cells at 16 clusters and 35,862 at
-20, so ``CLUSTERS`` is 20. The RTL is still written for any value from 12 to
-20, and the figures below are given for 20 unless a value is named.
+came nearest the requirements' estimate of 49,000. Run 001 placed 30,789 cells
+at 16 clusters and 35,862 at 20, so ``CLUSTERS`` is 20, the top of the accepted
+range. The estimate was not a size to reach, so the planned size is the
+design's own, 39,899 placed cells in run 005, and no logic was added or removed
+to move it. The size limit is a ceiling on the synthesized size at twice that
+plan. The RTL is still written for any value from 12 to 20, and the figures
+below are given for 20 unless a value is named.
 
 Data flow
 =========
@@ -744,32 +748,46 @@ Sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Quantity
      - Plan at 16 clusters
      - Run 001 at 20 clusters
+     - Run 005 at 20 clusters
    * - Flops
      - about 5,000
      - 7,217
+     - 7,239
    * - Synthesized cells
      -
      - 33,512
+     - 33,830
    * - Placed cells
      - 40,000 to 50,000
      - 35,862
+     - 39,899
    * - Change per cluster
      - about 1,500 cells
      - about 945 cells
+     -
    * - Distance computations (link 2C, seed exclusion 24, cone 6)
      - 62
      - 70
+     - 70
    * - Signal pins, south and north
+     - 200 and 80
      - 200 and 80
      - 200 and 80
    * - Candidate slots per region
      - 40
      - 44
+     - 44
+
+The placed count of run 005 is the planned size of the block. Run 001 placed
+the first netlist before the clock tree, hold repair and the later RTL changes,
+which together added about 4,000 cells by run 005. The plan's 40,000 to 50,000 followed the
+requirements' estimate of about 49,000 cells, which the design does not need
+to reach.
 
 Most of the added cells per cluster are in the link lanes and the cluster
 bank.

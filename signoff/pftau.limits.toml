@@ -1,7 +1,8 @@
 # Plover-PFTAU sign-off limits, from its specification
 kind = "block"
 kit = "asap7"
-cells = 98000
+# Ceiling on the synthesized size: twice the planned 40,000 placed cells at 20 clusters
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
@@ -113,3 +114,8 @@ max = 8
 figure = "latency_at_16_clusters_cycles"
 value = "bench_latency_cycles - 2 * (bench_clusters - 16)"
 max = 100
+
+# Outline frozen with the RTL: 162.864 x 81.540 um, 2:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13280
