@@ -62,47 +62,53 @@ set handle [open [file join $work_dir sources.f] w]
 puts $handle [join $sources \n]
 close $handle
 
-# Simulation
-set log [file join $work_dir xprop.log]
-file delete -force $log
+# Simulation, once a reset order: the register port released first, then the core
+# released first while the port still holds its unknown start state
+set failures 0
 cd $work_dir
-set started [clock milliseconds]
-set status 0
-if {[catch {exec timeout $timeout_s {*}$env(XPROP_SIM) [file join $work_dir sources.f] >& $log} message options]} {
-  set code [lindex [dict get $options -errorcode] 0]
-  if {$code eq "CHILDSTATUS"} {
-    set status [lindex [dict get $options -errorcode] 2]
-  } else {
-    set status -1
+foreach order {port_first core_first} {
+  set log [file join $work_dir xprop_$order.log]
+  file delete -force $log
+  set plusargs [expr {$order eq "core_first" ? "+core_first" : ""}]
+  set started [clock milliseconds]
+  set status 0
+  if {[catch {exec timeout $timeout_s {*}$env(XPROP_SIM) [file join $work_dir sources.f] {*}$plusargs >& $log} message options]} {
+    set code [lindex [dict get $options -errorcode] 0]
+    if {$code eq "CHILDSTATUS"} {
+      set status [lindex [dict get $options -errorcode] 2]
+    } else {
+      set status -1
+    }
   }
-}
-set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+  set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
-set handle [open $log r]
-set lines [split [read $handle] \n]
-close $handle
-set failed [lsearch -all -inline -regexp $lines {^xprop: FAIL}]
-set passed [lsearch -inline -regexp $lines {^xprop: PASS}]
-foreach line $failed {
-  puts stderr $line
-}
-set verdict {}
-if {$status == 124} {
-  lappend verdict "the simulation ran over $timeout_s s"
-} elseif {$status != 0} {
-  lappend verdict "the simulation ended with status $status, see $log"
-}
-if {[llength $failed] == 0 && $passed eq ""} {
-  lappend verdict "the simulation log $log holds no verdict"
-}
-if {[llength $failed] > 0} {
-  lappend verdict "[llength $failed] failure lines from the simulation, see $log"
-}
-if {[llength $verdict] > 0} {
-  foreach line $verdict {
-    puts stderr "xprop: FAIL: $line"
+  set handle [open $log r]
+  set lines [split [read $handle] \n]
+  close $handle
+  set failed [lsearch -all -inline -regexp $lines {^xprop: FAIL}]
+  set passed [lsearch -inline -regexp $lines {^xprop: PASS}]
+  foreach line $failed {
+    puts stderr "$order: $line"
   }
-  exit 1
+  set verdict {}
+  if {$status == 124} {
+    lappend verdict "the simulation ran over $timeout_s s"
+  } elseif {$status != 0} {
+    lappend verdict "the simulation ended with status $status, see $log"
+  }
+  if {[llength $failed] == 0 && $passed eq ""} {
+    lappend verdict "the simulation log $log holds no verdict"
+  }
+  if {[llength $failed] > 0} {
+    lappend verdict "[llength $failed] failure lines from the simulation, see $log"
+  }
+  if {[llength $verdict] > 0} {
+    foreach line $verdict {
+      puts stderr "xprop: FAIL: $order: $line"
+    }
+    incr failures
+  } else {
+    puts [format "%s: %s (%.1f s)" $order $passed $seconds]
+  }
 }
-puts [format "%s (%.1f s)" $passed $seconds]
-exit 0
+exit [expr {$failures > 0}]

@@ -6,6 +6,7 @@ module xprop_tb;
   import pftau_pkg::*;
 
   localparam int RESET_CFG_CYCLES = 8;
+  localparam int MIN_RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 300;
   localparam int ACCESS_TIMEOUT = 40;
   localparam int MAX_REPORTS = 10;
@@ -72,6 +73,8 @@ module xprop_tb;
   int core_samples = 0;
   int port_samples = 0;
   bit checking = 1'b0;
+  bit port_checking = 1'b0;
+  bit request_open = 1'b0;
 
   function automatic void fail(string message);
     failures++;
@@ -93,10 +96,11 @@ module xprop_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (checking) begin
+    if (port_checking) begin
       port_samples++;
       if ($isunknown(cfg_ack)) fail($sformatf("cfg_ack is %b", cfg_ack));
       if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) fail($sformatf("cfg_rdata is %h while acknowledged", cfg_rdata));
+      if (!request_open && cfg_ack === 1'b1) fail("cfg_ack is high with no request");
     end
   end
 
@@ -105,6 +109,7 @@ module xprop_tb;
                         output logic [15:0] read_data);
     int waited;
     @(negedge cfg_clk);
+    request_open = 1'b1;
     cfg_req = 1'b1;
     cfg_write = write;
     cfg_addr = address;
@@ -128,19 +133,62 @@ module xprop_tb;
     if (cfg_ack !== 1'b0) begin
       fail($sformatf("acknowledge for address %h does not fall within %0d cycles", address, ACCESS_TIMEOUT));
     end
+    request_open = 1'b0;
+  endtask
+
+  // Every register must read its reset value
+  task automatic check_defaults();
+    logic [15:0] read_data;
+    logic [15:0] expected;
+    access(1'b0, ADDR_STATUS, '0, read_data);
+    if (read_data !== 16'd0) fail($sformatf("STATUS reads %h after reset, not 0", read_data));
+    access(1'b0, ADDR_SEED_PT_MIN, '0, read_data);
+    expected = 16'(SEED_PT_MIN_RESET);
+    if (read_data !== expected) fail($sformatf("SEED_PT_MIN reads %h after reset, not %h", read_data, expected));
+    access(1'b0, ADDR_LINK_DR2_MAX, '0, read_data);
+    expected = 16'(LINK_DR2_MAX_RESET);
+    if (read_data !== expected) fail($sformatf("LINK_DR2_MAX reads %h after reset, not %h", read_data, expected));
+    access(1'b0, ADDR_LINK_WIN_LO, '0, read_data);
+    expected = 16'(LINK_WIN_LO_RESET);
+    if (read_data !== expected) fail($sformatf("LINK_WIN_LO reads %h after reset, not %h", read_data, expected));
+    access(1'b0, ADDR_LINK_WIN_HI, '0, read_data);
+    expected = 16'(LINK_WIN_HI_RESET);
+    if (read_data !== expected) fail($sformatf("LINK_WIN_HI reads %h after reset, not %h", read_data, expected));
+    access(1'b0, ADDR_ISO_DR2, '0, read_data);
+    expected = 16'(ISO_DR2_RESET);
+    if (read_data !== expected) fail($sformatf("ISO_DR2 reads %h after reset, not %h", read_data, expected));
+    for (int bin = 0; bin < 16; bin++) begin
+      access(1'b0, ADDR_CONE_DR2 + 8'(bin), '0, read_data);
+      expected = 16'(CONE_DR2_RESET[bin]);
+      if (read_data !== expected) fail($sformatf("CONE_DR2[%0d] reads %h after reset, not %h", bin, read_data, expected));
+    end
   endtask
 
   initial begin
     logic [15:0] read_data;
 
-    // Both resets for eight register-port cycles, about 85 core cycles
-    repeat (RESET_CFG_CYCLES) @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    checking = 1'b1;
+    if ($test$plusargs("core_first")) begin
+      // Both resets for their minimum from power-up, the core released first, so the core
+      // runs while the register port still holds its unknown start state
+      repeat (MIN_RESET_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+      checking = 1'b1;
+      repeat (MIN_RESET_CYCLES) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      port_checking = 1'b1;
+    end else begin
+      // Both resets for eight register-port cycles, about 85 core cycles
+      repeat (RESET_CFG_CYCLES) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      port_checking = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      checking = 1'b1;
+    end
 
     repeat (IDLE_CYCLES) @(negedge clk);
+    check_defaults();
 
     access(1'b0, ADDR_ID, '0, read_data);
     if (read_data !== ID_VALUE) fail($sformatf("ID reads %h, not %h", read_data, ID_VALUE));
