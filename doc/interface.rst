@@ -543,7 +543,18 @@ including at power-up.
 For the core reset, E1 is the first ``clk`` edge that samples ``rst_n`` low and
 R1 the first that samples it high. Since ``rst_n`` is asynchronous, E1 is the
 first or the second edge after the fall, and likewise R1. F1 and G1 are the
-same edges of ``cfg_clk`` for ``cfg_rst_n``.
+same edges of ``cfg_clk`` for ``cfg_rst_n``. The core also takes
+``cfg_rst_n`` through a synchronizer of its own, and P1 and Q1 are the first
+``clk`` edges that sample it low and high.
+
+The two resets can be applied and released in either order, at power-up too.
+The core performs no register access from P4 to Q3, while the register port
+may still hold a request level and request words from before its own reset
+acted. The port clears its request level at F4, before ``cfg_rst_n`` rises,
+so by Q3 the core sees no request that the port has not sampled after the
+reset. At power-up with both resets low, every register therefore keeps its
+default until the requester's first access after G4, and no ``cfg_ack``
+rises before it, whichever reset ends first.
 
 Core reset alone
 ----------------
@@ -561,7 +572,8 @@ Core reset alone
 * The configuration returns to its defaults and ``STATUS`` to 0 at E4.
 * The register port keeps running, and ``cfg_ack`` does not change because of
   the core reset. The core performs no access from E4 to R3, and performs at
-  R4 every access whose request level is high at R2. That is an access with
+  R4 every access whose request level is high at R2, unless the register port
+  is in reset then (P4 to Q3). That is an access with
   its A0 before R2 and no B0 before R2, so both a request that reached the
   core during the reset and one whose ``cfg_req`` is still held are performed
   at R4, whether or not the core performed them before the reset. If
@@ -578,6 +590,9 @@ Register-port reset alone
   and ``cfg_rdata`` is cleared to 0 at F4. The core sees the request fall and
   drops its done level.
 * The core keeps processing, and its configuration and ``STATUS`` are kept.
+  It performs no register access from P4 to Q3, so an access whose request
+  level reached the core before the reset is either performed before P4 or
+  not at all.
 * A request that ``cfg_req`` still holds when the reset ends is sampled at G4
   and acknowledged just after G7. An access that the reset cut can therefore
   be performed twice.
@@ -652,7 +667,10 @@ Requests that meet
        can then clear an overflow that was set between the two. For a read,
        ``cfg_rdata`` is 0 from F4 until that acknowledge.
    * - Core and register-port resets together
-     - Each acts as it does alone, in either order.
+     - Each acts as it does alone, in either order. No register access is
+       performed from P4 to Q3, so a core that leaves its reset first waits
+       for the port, and a request left from before the port's reset is
+       dropped.
    * - ``cfg_req`` raised again while ``cfg_ack`` is high
      - Not allowed. The port takes the request after ``cfg_ack`` falls.
    * - Last words of the two streams in one cycle or in either order

@@ -54,8 +54,21 @@ module pftau
     .q   (cfg_side_rst_n)
   );
 
+  // The core performs no register access while the register port is in reset,
+  // because until the port's own reset has acted its request words are left from
+  // power-up or from a cut access.
+  logic port_rst_core_n;
+  logic port_rst_core;
+
+  pftau_sync #(.STAGES(3)) u_port_rst_sync (
+    .clk (clk),
+    .d   (cfg_rst_n),
+    .q   (port_rst_core_n)
+  );
+
   assign core_rst = ~core_rst_n;
   assign cfg_side_rst = ~cfg_side_rst_n;
+  assign port_rst_core = ~port_rst_core_n;
 
   // Live configuration
   logic [13:0] seed_pt_min;
@@ -279,6 +292,7 @@ module pftau
   pftau_regs u_regs (
     .clk          (clk),
     .rst          (core_rst),
+    .port_rst     (port_rst_core),
     .scan_en      (scan_en),
     .req_level    (req_level),
     .req_write    (req_write),

@@ -8,6 +8,7 @@ module pftau_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
 
   input  logic        req_level,
@@ -41,7 +42,7 @@ module pftau_regs
     .q   (req_synced)
   );
 
-  assign access = req_synced & ~done_level & ~rst;
+  assign access = req_synced & ~done_level & ~rst & ~port_rst;
   assign write_access = access & req_write;
   assign read_access = access & ~req_write;
 
@@ -62,7 +63,7 @@ module pftau_regs
 
   pftau_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (req_synced & ~done_level),
+    .enable      (req_synced & ~done_level & ~port_rst),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (access_clk)

@@ -98,6 +98,13 @@ modes = ["func"]
 reason = "register-port reset input into its three-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_port_rst_sync.stage"]
+modes = ["func"]
+reason = "register-port reset input into a three-stage synchronizer on clk, which holds off register accesses of the core while the port is in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.req_level", "u_regs.done_level"]
 reason = "request and done levels of the register-port handshake, each into a two-stage synchronizer"
