@@ -119,13 +119,13 @@ equiv: $(BUILD)/equiv/pass
 OPENROAD := openroad -exit -no_splash
 
 checks: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
-	$(OPENROAD) checks/floorplan_check.tcl
-	VT_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/vt_share.tcl
-	GATING_DATABASE=$(BUILD)/3_place.def $(OPENROAD) checks/gating.tcl
+	$(PNR) checks/floorplan_check.tcl
+	VT_DATABASE=$(BUILD)/3_place.def $(PNR) checks/vt_share.tcl
+	GATING_DATABASE=$(BUILD)/3_place.def $(PNR) checks/gating.tcl
 
 # The floorplan check must fail on a placement with a moved pin
 checks-test: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def power-checks-test flow-checks-test
-	FLOORPLAN_CHECK_SELFTEST=1 $(OPENROAD) checks/floorplan_check.tcl
+	FLOORPLAN_CHECK_SELFTEST=1 $(PNR) checks/floorplan_check.tcl
 
 # The flow's own checks must stop a stage on each bad input
 FLOW_CASE_DIR := $(BUILD)/flow_cases
@@ -185,11 +185,55 @@ views: $(BUILD)/6_final.odb
 	cp $(SDC_FILES) $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
-# The README's small picture of the final layout
+# Hand-off views read back once against the routed layout: the abstract LEF and the pin order
+# file, the Liberty view of each corner with its port timing at SS, and the GDS. It reads the
+# views that make views wrote.
+.PHONY: views-check views-check-test manifest
+VIEW_CHECK_DIR := $(VIEW_DIR)/check
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_CHECK_ENV = THREADS=4 VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR)
+VIEW_LAYOUT_CMD = $(PNR) checks/views_check.tcl
+VIEW_LIBERTY_CMD = $(PNR) checks/views_liberty.tcl
+VIEW_GDS_CMD = $(VIEW_PYTHON) checks/views_gds.py
+
+define view_check
+	@$(1) > $(2) 2>&1 || { grep -h '^views_' $(2) >&2 || tail -20 $(2) >&2; echo "views-check: log in $(2)" >&2; exit 1; }
+	@grep -h '^views_' $(2)
+endef
+
+views-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_check,$(VIEW_CHECK_ENV) $(VIEW_LAYOUT_CMD),$(VIEW_CHECK_DIR)/layout.log)
+	$(call view_check,VIEW_CORNER=SS $(VIEW_CHECK_ENV) $(VIEW_LIBERTY_CMD),$(VIEW_CHECK_DIR)/liberty_SS.log)
+	$(call view_check,VIEW_CORNER=TT $(VIEW_CHECK_ENV) $(VIEW_LIBERTY_CMD),$(VIEW_CHECK_DIR)/liberty_TT.log)
+	$(call view_check,VIEW_CORNER=FF $(VIEW_CHECK_ENV) $(VIEW_LIBERTY_CMD),$(VIEW_CHECK_DIR)/liberty_FF.log)
+	$(call view_check,$(VIEW_CHECK_ENV) $(VIEW_GDS_CMD),$(VIEW_CHECK_DIR)/gds.log)
+
+# Each view check must fail on a bad view made from the good ones
+VIEW_CASES := $(sort $(wildcard tests/cases/views_*.tcl))
+
+views-check-test: views-check
+	@misses=0; for case in $(VIEW_CASES); do \
+	  THREADS=4 VIEW_PYTHON=$(VIEW_PYTHON) VIEW_LAYOUT_CMD="$(VIEW_LAYOUT_CMD)" VIEW_LIBERTY_CMD="$(VIEW_LIBERTY_CMD)" \
+	    VIEW_GDS_CMD="$(VIEW_GDS_CMD)" tests/views/view_case.tcl $$case $(VIEW_DIR) $(BUILD)/views_cases || misses=$$((misses + 1)); \
+	done; \
+	test $$misses -eq 0 || { echo "views-check-test: $$misses of $(words $(VIEW_CASES)) cases missed" >&2; exit 1; }
+
+# Manifest of the views for the release notes
+manifest:
+	$(VIEW_PYTHON) checks/view_manifest.py $(VIEW_DIR) $(VIEW_DIR)/manifest.rst --require $(TOP).lef \
+	  $(TOP)_SS.lib $(TOP)_TT.lib $(TOP)_FF.lib $(TOP)_pins.csv 6_final.gds 6_final.v 6_final.slow.spef \
+	  6_final.fast.spef $(notdir $(SDC_FILES))
+
+# The README's small picture of the final layout. OpenROAD draws it, because the router accepts
+# save_image and writes nothing, so the picture must exist before it replaces the old one.
 picture: $(BUILD)/6_final.def
 	@mkdir -p doc/images
-	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=doc/images/pftau_layout.png IMAGE_WIDTH=900 \
+	rm -f $(BUILD)/layout_picture.png
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout_picture.png IMAGE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	@test -s $(BUILD)/layout_picture.png || { echo "picture: no image was written" >&2; exit 1; }
+	cp $(BUILD)/layout_picture.png doc/images/pftau_layout.png
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml

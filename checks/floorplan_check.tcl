@@ -1,6 +1,6 @@
 # Holds the placed layout and the layout settings to the floorplan and scan targets
 #
-# Run in OpenROAD: openroad -exit -no_splash checks/floorplan_check.tcl
+# Run by make checks in the router's Tcl shell, which takes OpenROAD's commands.
 # Reads BUILD_DIR/2_floorplan.def and BUILD_DIR/3_place.def (or FLOORPLAN_DEF and PLACED_DEF),
 # flow/settings.tcl and the platform's LEFs. FLOORPLAN_CHECK_SELFTEST=1 moves trk_data[0] to the
 # north edge before checking and passes only if the check then fails on it.
