@@ -146,6 +146,7 @@ flow-checks-test: $(BUILD)/3_place.odb
 
 include tools/power.mk
 include tools/dft.mk
+include tools/bench.mk
 
 # Scan shift and four-state simulations
 DFT_NETLIST ?= $(BUILD)/3_place.v
@@ -248,9 +249,22 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
 
-# CI: the bench, the flow through global placement, equivalence of the placed netlist, the
-# floorplan and scan checks with their bad inputs, and the early constraint run
-ci: bench equiv checks checks-test dft early
+# Every bench run and the model at the other CLUSTERS values of the specification's range, from
+# a copy of the package in the build folder. SIZES_REPLACE names a folder of files that stand in
+# for design files of the same name, to see the target fail on a bad design.
+.PHONY: sizes
+SIZES_CLUSTERS := 12 16
+SIZES_CELL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIZES_REPLACE ?=
+
+sizes:
+	tests/sizes/run_sizes.py --clusters $(SIZES_CLUSTERS) --macro-model tb/fakeregfile_64x64.sv \
+	  --cell-model $(SIZES_CELL_MODEL) --out $(BUILD)/sizes $(if $(SIZES_REPLACE),--replace $(SIZES_REPLACE))
+
+# CI: the bench and its runs at the other sizes, the flow through global placement, equivalence
+# of the placed netlist, the floorplan and scan checks with their bad inputs, and the early
+# constraint run
+ci: bench sizes equiv checks checks-test dft early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -5,7 +5,10 @@ Plover-PFTAU design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Every finding below came with a failing
 case, and the specification carries each fix. Findings R1 to R11 are from the
-first review and R12 to R15 from the second.
+first review, R12 to R15 from the second, and R16 to R18 from the review of
+the design as built, which read the changes made after the second review
+against the requirements, the specification, the interface and the RTL
+without running anything.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -18,8 +21,11 @@ The table describes the design as built. ``CLUSTERS`` is 20, the cone lanes
 copy their seeds at cycle 41 rather than at their first read, and the tau
 buffer adds one cycle, so the latency is ``78 + CLUSTERS``. The seed unit's
 pT order matrix and the distance stages inside each unit replace the plan's
-max tree and shared distance module without changing the schedule. These
-changes have not had a review of their own.
+max tree and shared distance module without changing the schedule. The review
+of the design as built found these sound, along with the per-unit
+configuration copies, the region clock gates, the both-edge reset
+synchronizers and the held acknowledge, and checked every ``CLUSTERS`` value
+from 12 to 20 against the fixed schedule by reading.
 
 .. list-table::
    :header-rows: 1
@@ -216,4 +222,55 @@ changes have not had a review of their own.
        seed for seed exclusion, and candidate minus seed for the cone lanes.
      - ``operands``, at +40 and -40 against a limit of 1000 in each of the
        three uses, and differences of 23 to 41 in either sign and axis
+     - passes on RTL (bench, 1 run)
+   * - R16
+     - Both resets are low from power-up, each held for its minimum, and the
+       core is released first. The core leaves reset near 6.6 ns, while the
+       register port's synchronized reset first clears the request level at
+       the fourth ``cfg_clk`` edge, about 35 ns. Until then the core acts on
+       the power-up state of the request level and words, so it can write any
+       register (``LINK_DR2_MAX`` = 0 with the words 1, 1, 0x03, 0), and no
+       ``cfg_ack`` ever rises for it. The bench held the core reset 70 cycles
+       and the four-state check released ``cfg_rst_n`` first, so neither saw
+       it.
+     - serious
+     - The core takes ``cfg_rst_n`` through a three-stage synchronizer of its
+       own and performs no register access, and opens no access clock gate,
+       from P4 to Q3. Either reset can then be released first.
+     - The four-state check's core-first order, which failed on the placed
+       netlist of run 005 with every configuration register unknown.
+       ``core_reset`` powers up with both resets at their minimum and the
+       core first, then reads every register back. ``cfg_reset`` captures a
+       write of 0 to ``LINK_DR2_MAX`` while the core is in reset and cuts it
+       with a port reset as the core leaves its own, and failed on the
+       earlier RTL (read of 0x03 returned 0x0000, expected 0x0064). Every
+       run fails on an acknowledge without a request.
+     - passes on RTL (bench, 2 runs) and on the final netlist (four-state)
+   * - R17
+     - The interface said that at the arrival rate neither ready falls. At 20
+       clusters, with clusters leading tracks by more than 31 cycles (or
+       tracks leading by more than 27), a cluster word of region N + 2 meets
+       ``clu_ready`` low. Starts and latency are unchanged, so only the
+       statement was wrong.
+     - minor
+     - The interface gives when a bank is held and when each ready falls:
+       only the stream ahead, once its lead passes ``P - n - 1`` cycles, for
+       the lead less that slack.
+     - ``limits``, with clusters 31, 32 and 40 cycles ahead and tracks
+       ``C + 7``, ``C + 8`` and ``C + 15`` ahead, checking the low cycles,
+       the starts and a latency of exactly ``78 + C``; every run checks
+       both readies against the bank rule in each cycle
+     - passes on RTL (bench, all runs, at 12, 16 and 20 clusters)
+   * - R18
+     - The register-write run accepted any whole configuration requested
+       before a region's first tau word. That shows that no region uses a
+       mix of two, but not the rule that a region uses a new value when its
+       start cycle begins at or after the write.
+     - minor
+     - The bench judges each region at its start edge, and allows either
+       value only when the write lands on the third or fourth ``clk`` edge
+       after A0 and that window holds the start.
+     - ``config_writes``, with 28 writes aimed at short regions starting
+       from three edges before to three edges after the write; it failed
+       on RTL copies with a one-stage and a four-stage request synchronizer
      - passes on RTL (bench, 1 run)

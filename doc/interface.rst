@@ -216,14 +216,28 @@ Flow control
 ------------
 
 Each stream has two banks, one region each. One bank can fill while the other
-holds a region that waits for its start or is being played out.
-``*_ready`` is high whenever a bank is free, and never falls within a region.
-It falls just after the edge that transfers a region's last word while the
-other bank still holds a region. It is high again in
-cycle *n* + 1 after the older region's start, where *n* is that region's
-object count, so by cycle 25 for tracks and cycle ``C + 1`` for clusters. At
-the arrival rate defined below, with each region's words sent after the
-previous region's last word, neither ready falls.
+holds a region that waits for its start or is being played out. A bank holds a
+region from the edge that transfers the region's last word until edge
+*S* + *n* + 1, where *S* is the edge that begins the region's start cycle and
+*n* is the region's object count on that stream (0 for an empty region).
+``*_ready`` is low exactly while both banks hold a region, so it never falls
+within a region. It falls just after the edge that transfers a region's last
+word while the other bank still holds the previous region, and it is high again
+just after edge *S* + *n* + 1 of that previous region, so by *S* + 25 for
+tracks and *S* + ``C`` + 1 for clusters.
+
+At the arrival rate defined below, each region starts one cycle after the
+other stream's last word when one stream runs ahead, so only the ready of the
+stream ahead can fall. Let that stream's last word of region *N* come *D*
+cycles before the other stream's, and its last word of region *N* + 1 come *P*
+cycles after its own of region *N*. Its ready then falls when *D* is larger than *P* - *n* - 1,
+with *n* its object count in region *N*. For full regions that is 31 cycles
+for clusters at any ``C``, and 27 cycles (``C`` + 7) for tracks. The ready is
+low for *D* - (*P* - *n* - 1) cycles, and a word of region *N* + 2 offered in
+that time waits. For example, with full regions and clusters 40 cycles ahead,
+``clu_ready`` is low for 9 cycles after each cluster region's last word. The
+wait only shortens the lead, so every region still starts one cycle after its
+later last word and the latency is unchanged.
 
 Region start
 ------------
@@ -671,6 +685,11 @@ Requests that meet
        performed from P4 to Q3, so a core that leaves its reset first waits
        for the port, and a request left from before the port's reset is
        dropped.
+   * - Request captured while the core is in reset, then cut by a
+       register-port reset whose P1 is at or before R1, with ``cfg_req``
+       low when the port's reset ends
+     - Not performed, and no ``cfg_ack`` rises. The register keeps its
+       default.
    * - ``cfg_req`` raised again while ``cfg_ack`` is high
      - Not allowed. The port takes the request after ``cfg_ack`` falls.
    * - Last words of the two streams in one cycle or in either order

@@ -436,6 +436,14 @@ in cycle *t* + 1, about 240 ps into the cycle, and the data holds until the
 next read. A write in cycle *t* is stored at the end of that cycle. Every
 address, data and enable pin is driven from a register.
 
+No macro is accessed while the core is in reset. From E4 to R3 (Plover-PFTAU
+interface, section Resets) every macro's read and write enables are low at its
+pins, whatever the state of the registers that drive them, so an access in
+flight when ``rst_n`` falls ends by E3. The wrapper masks both enables with
+the synchronized reset, because the read and write gates are held open in
+reset. The testbench's macro model fails a run on any enable at an edge in
+that window.
+
 Floorplan
 =========
 
@@ -726,6 +734,16 @@ and clock most registers only when they hold something new:
   42 in the seed unit and SLOTS + 53 in the cone. A new start reloads the
   window, so overlapping regions keep it open. With no region in flight the
   clock then stops at four gates instead of reaching every fine gate.
+
+A region gate is closed while its unit has no region in flight: from the end
+of a reset until the first start pulse, and from the end of the window after
+the last start until the next one. The idle power figure rests on this rule.
+Nothing else depends on it, because every register behind a region gate
+holds its idle value when clocked without a region, so it cannot be seen at
+the ports or at the macro pins. The testbench does not check it, and the
+sign-off's mutant check keeps a region gate held open as a survivor for that
+reason. A gate left open would show only as higher idle power in the power
+check on the routed layout, and not necessarily past its limit.
 
 Only the synchronizers, the handshake and stage-valid bits, the input port
 side, the sequencer and the small state machines run on the free clock.

@@ -25,4 +25,16 @@ module fakeregfile_64x64 (
     end
   end
 
+`ifdef PFTAU_MACRO_RESET_CHECK
+  // Only the top-level testbench defines this, since it names the bench's own flag of the clk
+  // edges at which the core is in reset (E4 to R3). The macro must see no enable at those edges.
+  always @(posedge rclk) begin
+    if (pftau_tb.core_in_reset && ren_in !== 1'b0) $error("%m: read enable while the core is in reset");
+  end
+
+  always @(posedge wclk) begin
+    if (pftau_tb.core_in_reset && wen_in !== 1'b0) $error("%m: write enable while the core is in reset");
+  end
+`endif
+
 endmodule

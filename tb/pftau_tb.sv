@@ -140,9 +140,11 @@ module pftau_tb;
 
   // ------------------------------------------------------------------
   // Configuration versions
-  // A write may take effect anywhere between its request and its acknowledge, so a region is
-  // checked against every version that can have been in force between its last input word and its
-  // first tau word. A core reset is a version of its own.
+  // Version v is in force from an edge between version_from and version_sure. A region uses the
+  // version in force at the edge that begins its start cycle, so any version whose window holds
+  // that edge is accepted. An undisturbed write is performed at the third or fourth clk edge
+  // after A0, and other writes anywhere between their request and their acknowledge. A core
+  // reset is a version of its own.
   config_t version_config [$];
   int      version_from [$];
   int      version_sure [$];
@@ -253,6 +255,16 @@ module pftau_tb;
   logic [63:0] tau_buffer [$];
   int first_tau_edge = 0;
 
+  // High for a clk edge from E4 to R3, at which no macro may see an enable
+  bit core_in_reset = 1'b0;
+
+  // Regions that must start at their later last word, with latency 78 + CLUSTERS
+  bit region_on_time [int];
+
+  // Cycles with a ready low, and with a word held off by it
+  int ready_low [2] = '{0, 0};
+  int ready_stall [2] = '{0, 0};
+
   int overflow_event [2] = '{-NEVER, -NEVER};
   int overflow_edges [2][$];
 
@@ -299,6 +311,20 @@ module pftau_tb;
     end
   endfunction
 
+  // A bank holds its region from the edge that transfers the last word to edge S + n + 1, S being
+  // the edge that begins the region's start cycle and n its object count on that stream. The
+  // ready is low exactly while both banks hold a region.
+  function automatic bit ready_expected(bit stream);
+    int held = 0;
+    for (int id = out_region; id < next_region; id++) begin
+      int last_edge = stream ? region_clu_last[id] : region_trk_last[id];
+      int objects = stream ? int'(region_content[id].clu_count) : int'(region_content[id].trk_count);
+      int free_edge = (region_ref[id] == NEVER) ? NEVER : region_ref[id] + objects + 1;
+      if (last_edge <= cycle && free_edge > cycle) held++;
+    end
+    return held < 2;
+  endfunction
+
   task automatic check_tau_region(int edge_index);
     int id = out_region;
     taus_t got;
@@ -320,8 +346,8 @@ module pftau_tb;
     end
 
     for (int v = 0; v < version_config.size(); v++) begin
-      bit later_possible = (v == version_config.size() - 1) || (version_sure[v + 1] >= region_last[id]);
-      if (version_from[v] <= first_tau_edge && later_possible) begin
+      bit later_possible = (v == version_config.size() - 1) || (version_sure[v + 1] > region_ref[id]);
+      if (version_from[v] <= region_ref[id] && later_possible) begin
         taus_t model_taus = region_taus(region_content[id], version_config[v]);
         candidates++;
         expected = model_taus;
@@ -337,6 +363,10 @@ module pftau_tb;
       end
     end
 
+    if (region_on_time.exists(id) && (region_ref[id] != region_last[id] || edge_index - region_ref[id] != 78 + CLUSTERS)) begin
+      fail($sformatf("region %0d: last words at %0d and %0d, start reference %0d, latency %0d, expected a start at the later last word and %0d",
+                     id, region_trk_last[id], region_clu_last[id], region_ref[id], edge_index - region_ref[id], 78 + CLUSTERS));
+    end
     if (edge_index - region_ref[id] > LATENCY_BOUND) begin
       fail($sformatf("region %0d: latency %0d cycles over the bound of %0d", id, edge_index - region_ref[id], LATENCY_BOUND));
     end
@@ -390,6 +420,7 @@ module pftau_tb;
 
     // No transfer while in reset
     in_window = (cycle >= fall_e3) && (cycle < rise_e3);
+    core_in_reset = in_window;
     if (in_window) begin
       if (trk_ready !== 1'b0 || clu_ready !== 1'b0) fail("ready high while the core is in reset");
       if (tau_valid !== 1'b0 || tau_last !== 1'b0) fail("tau_valid or tau_last high while the core is in reset");
@@ -403,6 +434,14 @@ module pftau_tb;
       if (trk_ready !== 1'b1 || clu_ready !== 1'b1) fail("ready not high in the first cycles after reset");
     end
 
+    // Ready against the bank rule
+    if (rst_n && released_once && cycle > rise_e3 && core_reset_request == 0) begin
+      if (trk_ready !== ready_expected(1'b0)) fail($sformatf("trk_ready %b, expected %b by the bank rule", trk_ready, ready_expected(1'b0)));
+      if (clu_ready !== ready_expected(1'b1)) fail($sformatf("clu_ready %b, expected %b by the bank rule", clu_ready, ready_expected(1'b1)));
+      if (trk_ready === 1'b0) ready_low[0]++;
+      if (clu_ready === 1'b0) ready_low[1]++;
+    end
+
     // Stream sources
     trk_valid = 1'b0;
     clu_valid = 1'b0;
@@ -414,6 +453,8 @@ module pftau_tb;
         if (trk_ready === 1'b1) begin
           accept_word(1'b0, source_trk[0], edge_index);
           void'(source_trk.pop_front());
+        end else begin
+          ready_stall[0]++;
         end
       end
       if (source_clu.size() > 0 && int'(source_clu[0].earliest) <= edge_index) begin
@@ -423,6 +464,8 @@ module pftau_tb;
         if (clu_ready === 1'b1) begin
           accept_word(1'b1, source_clu[0], edge_index);
           void'(source_clu.pop_front());
+        end else begin
+          ready_stall[1]++;
         end
       end
     end
@@ -479,6 +522,12 @@ module pftau_tb;
   int result_ack_edge = 0;
   int requester_timer = 0;
   int hold_count = 0;
+  int post_version = -1;
+  bit abandon_request = 1'b0;
+  bit request_seen = 1'b0;
+
+  // Third clk edge after A0, the first at which the core can perform the access
+  int perform_first = 0;
 
   int cfg_reset_request = 0;
   int reset_at_release = 0;
@@ -495,6 +544,12 @@ module pftau_tb;
   bit access_disturbed = 1'b0;
   bit read_data_known = 1'b0;
   logic [15:0] read_data_last = '0;
+
+  function automatic int third_edge_after(real a0_ns);
+    longint a0_ps = longint'(a0_ns * 1000.0 + 0.5);
+    longint period_ps = longint'(clk_low_ps + clk_high_ps);
+    return int'((a0_ps - longint'(clk_low_ps)) / period_ps) + 4;
+  endfunction
 
   function automatic bit core_in_reset_since(int from_edge);
     for (int i = 0; i < reset_falls.size(); i++) begin
@@ -522,6 +577,7 @@ module pftau_tb;
       if (cfg_ack === 1'b1 && previous_ack === 1'b1 && cfg_rdata !== previous_rdata) fail("cfg_rdata changed while cfg_ack was high");
     end
     cfg_judged_before = judged;
+    if (!request_seen && cfg_cycle >= cfg_fall_e3 && cfg_ack !== 1'b0) fail("cfg_ack high before the first request");
     previous_ack = cfg_ack;
     previous_rdata = cfg_rdata;
 
@@ -545,7 +601,9 @@ module pftau_tb;
           result_req_edge = cycle;
           requester_timer = 0;
           requester = CFG_WAIT;
+          request_seen = 1'b1;
           raise_cfg_cycle = cfg_cycle;
+          perform_first = third_edge_after($realtime + 5.0);
           access_disturbed = !rst_n || core_reset_request > 0 || cycle <= rise_e3 + 8 || !cfg_rst_n
                              || cfg_cycle <= cfg_rise_e3 + 1;
           quiet_at_request = (out_region == next_region) && source_trk.size() == 0 && source_clu.size() == 0
@@ -557,9 +615,25 @@ module pftau_tb;
       end
       CFG_WAIT: begin
         requester_timer++;
-        if (judged && cfg_ack === 1'b1) begin
+        if (abandon_request && requester_timer >= 1) begin
+          // Request dropped without its acknowledge, with the register port reset at the same edge
+          cfg_req = 1'b0;
+          cfg_reset_request = 4;
+          abandon_request = 1'b0;
+          requester = CFG_IDLE;
+          cfg_done++;
+        end else if (judged && cfg_ack === 1'b1) begin
           result_rdata = cfg_rdata;
           result_ack_edge = cycle;
+          if (post_version >= 0) begin
+            if (access_disturbed) begin
+              version_sure[post_version] = result_ack_edge;
+            end else begin
+              version_from[post_version] = perform_first;
+              version_sure[post_version] = perform_first + 1;
+            end
+            post_version = -1;
+          end
           if (!access_disturbed) begin
             if (cfg_cycle != raise_cfg_cycle + 4) begin
               fail($sformatf("cfg_ack rose %0d cfg_clk edges after A0, expected just after A0 + 3", cfg_cycle - raise_cfg_cycle - 1));
@@ -716,16 +790,13 @@ module pftau_tb;
     check_read(addr, result_rdata, result_req_edge, result_ack_edge);
   endtask
 
+  // The requester narrows the version's window when the acknowledge rises
   task automatic reg_write(logic [7:0] addr, logic [15:0] data);
-    int version = -1;
     config_t updated = config_write(live_config, addr, data);
-    if (is_config_address(addr)) version = add_version(updated, cycle);
+    if (is_config_address(addr)) post_version = add_version(updated, cycle);
     cfg_post(1'b1, addr, data);
     cfg_wait();
-    if (version >= 0) begin
-      version_sure[version] = result_ack_edge;
-      live_config = updated;
-    end
+    if (is_config_address(addr)) live_config = updated;
     if (addr == ADDR_STATUS) begin
       for (int s = 0; s < 2; s++) begin
         if (data[s + 1]) begin
@@ -734,6 +805,15 @@ module pftau_tb;
         end
       end
     end
+  endtask
+
+  task automatic read_all_config();
+    reg_read(ADDR_SEED_PT_MIN);
+    reg_read(ADDR_LINK_DR2_MAX);
+    reg_read(ADDR_LINK_WIN_LO);
+    reg_read(ADDR_LINK_WIN_HI);
+    reg_read(ADDR_ISO_DR2);
+    for (int i = 0; i < 16; i++) reg_read(ADDR_CONE_DR2 + 8'(i));
   endtask
 
   // Only the registers that change are written
@@ -950,6 +1030,12 @@ module pftau_tb;
   // R3: core reset in mid-traffic, and short core resets during register accesses
   task automatic test_core_reset();
     int reset_edge;
+
+    // After the minimum power-up resets every register holds its reset value
+    read_all_config();
+    reg_read(ADDR_ID);
+    reg_read(ADDR_STATUS);
+
     reg_write(ADDR_ISO_DR2, 16'd700);
     reg_write(ADDR_LINK_DR2_MAX, 16'd150);
 
@@ -1025,6 +1111,8 @@ module pftau_tb;
     core_reset(4);
     wait_cycles(8);
 
+    reset_during_tau_words();
+
     // Mid-traffic core reset after three starts, with the fourth cluster region complete in its bank
     schedule_start(60);
     for (int r = 0; r < 5; r++) begin
@@ -1041,6 +1129,23 @@ module pftau_tb;
       queue_paced();
     end
     drain(4 * PERIOD + 400);
+  endtask
+
+  // Short core resets with E4 from the second to the seventh tau word read from the tau memory.
+  // The macro model checks its enables against the bench's reset window.
+  task automatic reset_during_tau_words();
+    for (int offset = -10; offset <= -5; offset++) begin
+      int id = next_region;
+      int tau_last_edge;
+      region_of(TRACKS, CLUSTERS);
+      schedule_start(40);
+      queue_paced();
+      while (!region_complete[id]) @(posedge clk);
+      tau_last_edge = region_ref[id] + 78 + CLUSTERS;
+      wait (cycle >= tau_last_edge + offset - 1);
+      core_reset(4);
+      wait_cycles(8);
+    end
   endtask
 
   // R10: register-port reset in mid-handshake, with traffic running
@@ -1080,6 +1185,46 @@ module pftau_tb;
     check_read(ADDR_LINK_WIN_HI, result_rdata, result_req_edge, result_ack_edge);
     reg_read(ADDR_ID);
     drain(24 * PERIOD + 400);
+
+    begin
+      int same_edge = 0;
+      int delays [6] = '{0, 0, 0, 0, 2, 10};
+      foreach (delays[i]) begin
+        int same;
+        write_cut_by_both_resets(delays[i], same);
+        same_edge += same;
+      end
+      if (same_edge == 0) fail("no case sampled cfg_rst_n low and rst_n high at the same clk edge first");
+    end
+    read_all_config();
+    schedule_start(40);
+    for (int r = 0; r < 3; r++) begin
+      region_of(TRACKS, CLUSTERS);
+      queue_paced();
+    end
+    drain(3 * PERIOD + 400);
+  endtask
+
+  // A write to LINK_DR2_MAX is captured while the core is in reset, then cfg_req drops and the
+  // register port is reset at one cfg_clk edge, and the core leaves its reset at that moment or
+  // later. The core must not perform the write, because the port's request words are stale
+  // until its own reset has cleared them.
+  // It returns 1 when the first clk edge that samples cfg_rst_n low also samples rst_n high.
+  task automatic write_cut_by_both_resets(int release_delay, output int same_edge);
+    core_reset_request = 1000000;
+    wait (!rst_n);
+    wait_cycles(6);
+    abandon_request = 1'b1;
+    cfg_post(1'b1, ADDR_LINK_DR2_MAX, 16'h0000);
+    wait (!cfg_rst_n);
+    same_edge = (release_delay == 0 && clk === 1'b1);
+    wait_cycles(release_delay);
+    core_reset_count = 1;
+    wait (rst_n);
+    wait (cfg_rst_n);
+    cfg_wait();
+    wait_cycles(40);
+    reg_read(ADDR_LINK_DR2_MAX);
   endtask
 
   // R4: register writes during traffic
@@ -1104,6 +1249,33 @@ module pftau_tb;
     reg_read(ADDR_STATUS);
     drain(40 * PERIOD + 400);
     reg_read(ADDR_STATUS);
+    writes_at_start();
+  endtask
+
+  // Writes aimed at the start of a short region, from three edges before the third clk edge
+  // after A0 to three after it. The region must use the old value when its start cycle begins
+  // before that edge and the new one when it begins after the fourth, and may use either when it
+  // begins at the third. Each register changes the tau words of the region.
+  task automatic writes_at_start();
+    logic [7:0] addresses [4] = '{ADDR_SEED_PT_MIN, ADDR_LINK_DR2_MAX, ADDR_ISO_DR2, ADDR_CONE_DR2 + 8'd6};
+    logic [15:0] values [4] = '{16'd60, 16'd10, 16'd100, 16'd200};
+    write_config(default_config());
+    for (int a = 0; a < 4; a++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        logic [15:0] value = (offset % 2 == 0) ? config_read(default_config(), addresses[a]) : values[a];
+        config_t updated = config_write(live_config, addresses[a], value);
+        post_version = add_version(updated, cycle);
+        cfg_post(1'b1, addresses[a], value);
+        wait (requester == CFG_WAIT);
+        gen_trk.push_back(object_word(200, 0, 0));
+        gen_trk.push_back(object_word(50, 0, 12));
+        gen_clu.push_back(object_word(300, 0, 5));
+        queue_region(perform_first + offset);
+        cfg_wait();
+        live_config = updated;
+      end
+    end
+    drain(PERIOD + 400);
   endtask
 
   // Null, empty and overflowing regions, STATUS, unmapped addresses and mixed region sizes
@@ -1179,8 +1351,56 @@ module pftau_tb;
     reg_write(ADDR_STATUS, 16'h0006);
     reg_read(ADDR_STATUS);
 
+    stream_lead();
     status_at_access();
     cone_table();
+  endtask
+
+  // One stream ahead of the other at the arrival rate, by up to and beyond its bank's slack of
+  // P - n - 1 cycles (31 for clusters, CLUSTERS + 7 for tracks). Every word but the last is offered
+  // as soon as the previous region's last word has gone, so the lead's first words meet the low
+  // ready. Lead is positive for clusters ahead. Last words on each stream stay P or more apart,
+  // so a growing lead first widens the other stream's spacing, and each region N + 1 sees a low
+  // ready for its lead minus that widening minus the slack.
+  task automatic stream_lead();
+    int leads [18] = '{0, 31, 31, 31, 32, 32, 40, 40, 40, 0, -(CLUSTERS + 7), -(CLUSTERS + 7), -(CLUSTERS + 8),
+                       -(CLUSTERS + 8), -(CLUSTERS + 15), -(CLUSTERS + 15), -(CLUSTERS + 15), 0};
+    int previous_trk = 0;
+    int previous_clu = 0;
+    int low_before [2] = ready_low;
+    int stall_before [2] = ready_stall;
+
+    schedule_start(120);
+    foreach (leads[r]) begin
+      int id = next_region;
+      int clu_ahead = (leads[r] > 0) ? leads[r] : 0;
+      int trk_ahead = (leads[r] < 0) ? -leads[r] : 0;
+      int gap = 0;
+      if (clu_ahead - previous_clu > gap) gap = clu_ahead - previous_clu;
+      if (trk_ahead - previous_trk > gap) gap = trk_ahead - previous_trk;
+      next_last_edge += gap;
+      region_of(TRACKS, CLUSTERS);
+      queue_paced();
+      region_on_time[id] = 1'b1;
+      foreach (source_trk[i]) begin
+        if (int'(source_trk[i].region) == id) source_trk[i].earliest = source_trk[i].last ? source_trk[i].earliest - 32'(trk_ahead) : 0;
+      end
+      foreach (source_clu[i]) begin
+        if (int'(source_clu[i].region) == id) source_clu[i].earliest = source_clu[i].last ? source_clu[i].earliest - 32'(clu_ahead) : 0;
+      end
+      previous_trk = trk_ahead;
+      previous_clu = clu_ahead;
+    end
+    drain(24 * PERIOD + 400);
+
+    // Low cycles by region: clusters 1, 1, 9 and 9, tracks 1, 1, 8 and 8
+    if (ready_low[1] - low_before[1] != 20 || ready_low[0] - low_before[0] != 18) begin
+      fail($sformatf("ready low %0d and %0d cycles while one stream led, expected 18 and 20 (tracks, clusters)",
+                     ready_low[0] - low_before[0], ready_low[1] - low_before[1]));
+    end
+    if (ready_stall[0] == stall_before[0] || ready_stall[1] == stall_before[1]) begin
+      fail("no word met a low ready while one stream led");
+    end
   endtask
 
   // STATUS shows the state when the core performs the read, not when the port captures it
@@ -1455,6 +1675,13 @@ module pftau_tb;
     for (int i = 0; i < test_name.len(); i++) rng_state = (rng_state << 5) ^ (rng_state >> 27) ^ 32'(test_name[i]);
     if (rng_state == 0) rng_state = 32'h1;
 
+    // The core reset run powers up with both resets at their minimum, the core released first
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "core_reset") begin
+      core_reset_count = 4;
+      cfg_reset_count = 4;
+    end
+
     wait (cfg_rst_n && rst_n);
     reset_rises[0] = rise_e3;
     wait_cycles(8);
@@ -1477,6 +1704,8 @@ module pftau_tb;
 
     wait_cycles(20);
     if (tau_buffer.size() != 0) fail("tau words left over at the end");
+    if (verbose) $display("ready low %0d and %0d cycles, words held off %0d and %0d cycles (tracks, clusters)",
+                          ready_low[0], ready_low[1], ready_stall[0], ready_stall[1]);
     $display("checked %0d regions, %0d errors", regions_checked, errors);
     if (errors == 0 && (regions_checked > 0 || test_name == "idle")) begin
       $display("BENCH PASS");
