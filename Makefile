@@ -32,7 +32,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 ALL_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 
-.PHONY: picture views
+.PHONY: picture views risk-paths
 .PHONY: all synth floorplan place cts route final equiv checks early bench ci signoff clean FORCE
 all: synth
 
@@ -266,8 +266,19 @@ sizes:
 # constraint run
 ci: bench sizes equiv checks checks-test dft early
 
+# Worst paths through the known risks, with the sign-off's slow-corner parasitics
+RISK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+
+risk-paths: $(BUILD)/6_final.odb
+	FLOW_CORNERS="view SS" RISK_CORNER=SS RISK_SPEF=$(RISK_SPEF) $(PNR) flow/risk_paths.tcl > $(BUILD)/risk_paths.log 2>&1 \
+	  || { tail -20 $(BUILD)/risk_paths.log >&2; exit 1; }
+	sed -n '/^Worst setup slack through/,$$p' $(BUILD)/risk_paths.log
+
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) risk-paths
 	$(MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(BUILD)/6_final.slow.spef
 	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
 
