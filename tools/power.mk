@@ -21,7 +21,7 @@ POWER_CELL_SOURCE := $(PLATFORM_DIR)/verilog/stdcell
 POWER_CELL_DIR := $(BUILD)/power/cells
 POWER_CELL_FILES := $(notdir $(wildcard $(POWER_CELL_SOURCE)/asap7sc7p5t_*_RVT_TT_*.v))
 POWER_CELLS := $(foreach vt,RVT LVT SLVT,$(addprefix $(POWER_CELL_DIR)/,$(subst _RVT_,_$(vt)_,$(POWER_CELL_FILES))))
-POWER_BENCH := rtl/$(TOP)_pkg.sv model/$(TOP)_model.sv tb/$(TOP)_tb.sv tb/$(TOP)_power_tb.sv tb/fakeregfile_64x64.sv
+POWER_BENCH := tb/fakeregfile_64x64.sv rtl/$(TOP)_pkg.sv model/$(TOP)_model.sv tb/$(TOP)_tb.sv tb/$(TOP)_power_tb.sv
 POWER_SIM_CMD = $(SIM) sim -nospecify --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) --seed 1 \
 	--top $(TOP)_power_tb $(POWER_BENCH) $(POWER_NETLIST) $(POWER_CELLS) $(POWER_CELL_SOURCE)/empty.v
 POWER_SCOPE := $(TOP)_power_tb/bench/dut
