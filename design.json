@@ -49,7 +49,6 @@
     ],
     "inc": [],
     "data": [],
-    "defines": ["PFTAU_MACRO_RESET_CHECK"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -1,4 +1,11 @@
 // Behavioural model of the 64x64 register file macro, with its real pins
+
+// The top-level testbench raises this flag at the clk edges from E4 to R3. It stays low in
+// every other testbench, so their models check nothing.
+package pftau_macro_watch;
+  bit core_in_reset = 1'b0;
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -25,16 +32,13 @@ module fakeregfile_64x64 (
     end
   end
 
-`ifdef PFTAU_MACRO_RESET_CHECK
-  // Only the top-level testbench defines this, since it names the bench's own flag of the clk
-  // edges at which the core is in reset (E4 to R3). The macro must see no enable at those edges.
+  // No enable may reach the macro while the core is in reset
   always @(posedge rclk) begin
-    if (pftau_tb.core_in_reset && ren_in !== 1'b0) $error("%m: read enable while the core is in reset");
+    if (pftau_macro_watch::core_in_reset && ren_in !== 1'b0) $error("%m: read enable while the core is in reset");
   end
 
   always @(posedge wclk) begin
-    if (pftau_tb.core_in_reset && wen_in !== 1'b0) $error("%m: write enable while the core is in reset");
+    if (pftau_macro_watch::core_in_reset && wen_in !== 1'b0) $error("%m: write enable while the core is in reset");
   end
-`endif
 
 endmodule

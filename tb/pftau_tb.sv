@@ -255,8 +255,6 @@ module pftau_tb;
   logic [63:0] tau_buffer [$];
   int first_tau_edge = 0;
 
-  // High for a clk edge from E4 to R3, at which no macro may see an enable
-  bit core_in_reset = 1'b0;
 
   // Regions that must start at their later last word, with latency 78 + CLUSTERS
   bit region_on_time [int];
@@ -420,7 +418,7 @@ module pftau_tb;
 
     // No transfer while in reset
     in_window = (cycle >= fall_e3) && (cycle < rise_e3);
-    core_in_reset = in_window;
+    pftau_macro_watch::core_in_reset = in_window;
     if (in_window) begin
       if (trk_ready !== 1'b0 || clu_ready !== 1'b0) fail("ready high while the core is in reset");
       if (tau_valid !== 1'b0 || tau_last !== 1'b0) fail("tau_valid or tau_last high while the core is in reset");
