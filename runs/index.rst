@@ -78,6 +78,17 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,328
      - Run 005: whole sign-off from a clean checkout
+   * - 006
+     - 20
+     - sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,184
+     - Run 006: sign-off of the reset-order change, with the figures recorded
 
-``signoff.csv`` beside this table holds the main figures of run 004, written by
-the sign-off command's ``--record``; run 005's record check compared against it.
+``signoff.csv`` beside this table holds the main figures of run 006, written by
+the sign-off command's ``--record``. Run 005's record check compared against
+run 004's figures, and later runs compare against run 006's.
