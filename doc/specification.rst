@@ -371,7 +371,8 @@ from a register. The plan had counted two cycles from the write to the port.
 
 The margin is smallest at 12 clusters, where at most two stages could be added
 to the link or cone pipelines. At the set 20 clusters the latency is 92.2 ns,
-and run 001 measured 98 cycles.
+and run 001 measured 98 cycles. The testbench measures 90 and 94 cycles at 12
+and 16 clusters in ``make sizes``, as the table gives.
 
 Overlap of regions
 ------------------
@@ -874,15 +875,20 @@ holds while ``cfg_ack`` is high. The RTL carries four assertions, armed once a
 reset has acted: no SRAM address is read and written in one cycle, no
 candidate bank takes a charged and a neutral write in one cycle, a start comes
 only for a complete input bank, and each cone lane's seed copy holds from its
-first use to its tau word. All twelve runs pass on the RTL at 20 clusters.
+first use to its tau word. All twelve runs pass on the RTL at 20 clusters, and
+``make sizes`` runs all twelve at 12 and 16 clusters from a copy of the
+package, where the latency is 90 and 94 cycles against bounds of 92 and 100,
+and a region takes 44 and 48 cycles, its candidates plus eight.
 
-The sign-off's mutant check caught 27 of 30 drawn mutants and 19 of 20 in
-control logic after the last bench changes. The survivors change nothing at
-the ports: a tau-memory read in the first reset cycle whose data is never
-used, a condition (``add_valid && add_last``) whose second term implies the
-first, a clock gate held open, and the read word also loaded on writes and
-during a core reset, which the port never captures except for a read cut by a
-core reset, whose data the interface leaves unspecified.
+The sign-off's mutant check caught 28 of 30 drawn mutants and 19 of 20 in
+control logic in run 006. The survivors change nothing at the ports or at the
+macro pins: a condition (``add_valid && add_last``) whose second term implies
+the first, the read word also loaded on writes and during a core reset, which
+the port never captures except for a read cut by a core reset, whose data the
+interface leaves unspecified, and the cone's region gate held open (see
+Clock tree and scan). A tau-memory read in the first reset cycle, which survived
+earlier runs, is now caught by the macro model's check of the reset rule in
+Memories.
 
 Measured results
 ================
