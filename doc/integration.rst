@@ -6,14 +6,21 @@ Block
 =====
 
 Plover-PFTAU is delivered as one flat hard block, ``pftau``, for ASAP7, built
-with ``CLUSTERS`` at 20. Its die is a 2:1 rectangle with the long side south,
-sized from the synthesized netlist for 53% utilization. Run 001 gave
-161.9 x 81.3 um. The outline is frozen with the RTL, and the LEF is the
-reference. Signals are routed on M2 to M7, and M7 to M9 carry the power mesh.
-The supply pins are the M9 straps, and the chip should route no signal across
-the block.
-The processor uses four instances, one per phi sector, and each is
+with ``CLUSTERS`` at 20. The die is 162.864 x 81.540 um, a 2:1 rectangle with
+its long side south, and it holds five 64x64 register-file macros and 38,297
+placed cells (run 007). The outline is frozen with the RTL, and the LEF is the
+reference. The processor uses four instances, one per phi sector, and each is
 independent of the others.
+
+Signals are routed on M2 to M7, and M7 also carries part of the supply mesh.
+M8 and M9 carry only supply, the supply pins are the M9 straps, and the parent
+should route no signal across the block.
+
+Every figure below names the run that measured it, so that a later sign-off
+can replace it in its table. Run 007 is the release run of version 1.0: a
+clean checkout built with ``make signoff`` and signed off with the release
+bars, SIGNOFF PASS, with the project's own checks passing in the same
+command.
 
 Clocks
 ======
@@ -22,135 +29,335 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Functional mode
-     - Shift mode
-     - Entry
+     - Functional mode (``func``)
+     - Shift mode (``shift``)
+     - Pin
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - 10 ns
-     - north centre
+     - north, x 77.1 um
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - north, west half
+     - north, x 72.5 um
 
-The stream budgets below count from the mean arrival of ``clk`` at the block's
-registers, not from its pin. The chip's clock tree must therefore balance that
-arrival with the regionizer's and the tau sorter's port registers, within the
-30 ps setup and 8 ps hold uncertainty, by feeding the block pin earlier by the
-block's own insertion delay. That delay comes with the routed views, and the
-clock tree has not been built yet at 20 clusters. ``cfg_clk`` needs no
-relation to ``clk``.
+The port budgets count from the mean arrival of each clock at the block's
+registers, not from its pin. The parent must therefore feed ``clk`` earlier
+than the regionizer's and the tau sorter's port registers by the block's
+insertion delay, which is the mean arrival in the table below, so that both
+sides see the same edge within the 30 ps setup and 8 ps hold uncertainty. The same holds for ``cfg_clk`` and the register-port
+master. The Liberty views carry the tree inside their arcs, so a parent that
+times the block with them sees the insertion delay as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival
+     - ``clk`` port registers off the mean, at most
+     - ``cfg_clk`` mean arrival
+     - ``cfg_clk`` port registers off the mean, at most
+     - Run
+   * - SS
+     - 290 ps
+     - 15.5 ps
+     - 107 ps
+     - 7.6 ps
+     - 007
+   * - TT
+     - 206 ps
+     - 4.7 ps
+     - 75 ps
+     - 3.3 ps
+     - 007
+   * - FF
+     - 161 ps
+     - 6.7 ps
+     - 58 ps
+     - 1.3 ps
+     - 007
+
+The arrivals are the sign-off's clocks check in run 007, the mean over the
+registers of each clock, and the offsets are over the registers at the ports.
+``cfg_clk`` needs no relation to ``clk``.
+
+Port budgets
+============
+
+Each neighbour drives every input with ``BUFx2_ASAP7_75t_R`` in both modes.
+The external delay is the neighbour's share of the cycle, wire included, and
+the block keeps the period less that delay and the 30 ps setup uncertainty.
+Minimum delays are 0 throughout, counted from the same mean arrival. Timing is
+signed off with 5% OCV on cells and nets.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 30 11 17 24 8
+
+   * - Ports
+     - Clock
+     - External delay
+     - Block's share
+     - Load
+   * - ``trk_valid``, ``trk_data``, ``trk_last``, ``clu_valid``,
+       ``clu_data``, ``clu_last``
+     - ``clk``
+     - 375 ps in
+     - 536 ps to the port register
+     - 4 fF
+   * - ``trk_ready``, ``clu_ready``
+     - ``clk``
+     - 375 ps out
+     - 536 ps from the register
+     - 4 fF
+   * - ``tau_valid``, ``tau_data``, ``tau_last``
+     - ``clk``
+     - 470 ps out
+     - 441 ps from the register
+     - 4 fF
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - 4 ns in
+     - 5.97 ns
+     - 10 fF
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 4 ns out
+     - 5.97 ns
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - none
+     - 941 ps between pin and chain, no hold from ``scan_in``
+     - 
+     - 10 fF
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 941 ps to the first synchronizer stage, no hold
+     - 
+     - 
+   * - ``scan_en``
+     - none
+     - held at 0
+     - 
+     - 
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 30 11 17 24 8
+
+   * - Ports
+     - Clock
+     - External delay
+     - Block's share
+     - Load
+   * - ``scan_in``
+     - both
+     - 2.5 ns in
+     - 7.47 ns
+     - 10 fF
+   * - ``scan_out``
+     - both
+     - 2.5 ns out
+     - 7.47 ns
+     - 10 fF
+   * - Stream and register-port inputs
+     - none
+     - 10 ns, no hold
+     - 
+     - 4 fF, 10 fF
+   * - Stream and register-port outputs
+     - none
+     - 10 ns
+     - 
+     - 4 fF, 10 fF
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 941 ps to the first synchronizer stage, no hold
+     - 
+     - 
+   * - ``scan_en``
+     - none
+     - held at 1
+     - 
+     - 
+
+A chain holds registers of one clock only, and the stitch decides which, so
+every scan port is timed against both clocks in shift mode. Ports that carry
+nothing in a mode are bounded like asynchronous ports, by one period of that
+mode. Between the two clocks the block keeps its own bounds on the
+register-port crossing, given in Plover-PFTAU specification, section
+Exceptions.
+
+No port path passes through a macro, because every macro pin is driven from a
+register and every output comes straight from a register, with the ready and
+valid outputs passing only an AND with the reset. The tau stream has no ready, so the
+tau sorter must take a word in every cycle in which ``tau_valid`` is high, six
+in a row per region.
 
 Resets
 ======
 
-``rst_n`` and ``cfg_rst_n`` are active-low and asynchronous. Each passes a
-three-stage synchronizer inside the block, so the chip needs no synchronizer of
-its own. Each must be held low for at least 4 cycles of its clock, with the
-clock running and ``scan_en`` at 0, and both must be asserted at power-up. The
-regionizer and the tau sorter must be reset with ``rst_n`` and must restart both
-input streams at a region boundary, because a core reset loses every region in
-flight. The block bounds each reset input to one core period (941 ps) from its
-pin to the first synchronizer stage, so the chip has no timing to meet on
-them beyond the hold length. The edges at which the block's outputs respond
-are given in Plover-PFTAU interface, section Resets.
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are
+active-low and asynchronous. ``rst_n`` passes a three-stage synchronizer on
+``clk``, and ``cfg_rst_n`` one on ``cfg_clk`` and a second on ``clk``, so the
+parent needs no synchronizer of its own. The constraints bound each reset input
+to one core period (941 ps) from its pin to the first synchronizer stage, so
+the parent has no timing to meet on them beyond the hold length.
+
+At power-up the parent:
+
+1. keeps both clocks running and ``scan_en`` at 0,
+2. asserts both resets, in either order,
+3. holds each low for at least 4 cycles of its own clock (3.8 ns for
+   ``rst_n``, 40 ns for ``cfg_rst_n``),
+4. releases them in either order.
+
+A later reset may be of one domain alone, held for the same length with the
+same conditions.
+
+The order is free because the core performs no register access while the
+register port is in reset. With P1 the first ``clk`` edge that samples
+``cfg_rst_n`` low and Q1 the first that samples it high, the core performs no
+register access from P4 to Q3. A core released first therefore takes stream
+traffic as soon as its own reset ends, but leaves every register at its
+default until the requester's first access after the port has left its reset.
+A request level or request words left in the port from power-up, or from an
+access that the reset cut, are never performed.
+
+The regionizer and the tau sorter must be reset with ``rst_n`` and must restart
+both input streams at a region boundary, because a core reset loses every
+region in flight. A register-port reset alone leaves the core processing with
+its configuration. The edges at which the block's outputs respond, and the
+outcome of an access cut by either reset, are given in Plover-PFTAU interface,
+section Resets.
+
+Register port
+=============
+
+The register map, with every address, reset value, ``STATUS`` bit and the cone
+table, is given in Plover-PFTAU interface, section Registers. The port is a
+four-phase request and acknowledge on ``cfg_clk``. The master holds
+``cfg_req`` with its write flag, address and data until ``cfg_ack`` rises, and
+raises no new request until ``cfg_ack`` has fallen. The edges of the handshake
+are given in Plover-PFTAU interface, section Register port.
 
 Pins
 ====
 
 The regionizer and the tau sorter share the south channel, so the three wide
-buses sit on the south edge in the regionizer's order. Every bus is LSB first
-from the west, with its single-bit ports east of it. Pins are on M5. The
-windows below are for the 161.9 um die of run 001.
+buses sit on the south edge in the regionizer's order: tracks, clusters, taus.
+Every bus is LSB first from the west, with its single-bit ports east of it.
+The register port and the clocks enter from the north, with the scan ports.
+Every signal pin is on M5. The positions below are pin centres on the frozen
+die, as placed in run 007, and the pin order file delivered with the views is
+the reference.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 12 28 35
+   :widths: 18 8 26 48
 
    * - Group
      - Pins
      - Edge and position
-     - Ports
+     - Ports, west to east
    * - Tracks
      - 67
-     - south, x 9.5 to 52.4 um
-     - ``trk_data``, ``trk_last``, ``trk_ready``, ``trk_valid``
+     - south, x 9.9 to 52.4 um
+     - ``trk_data[0]`` to ``trk_data[63]``, ``trk_last``, ``trk_ready``,
+       ``trk_valid``
    * - Clusters
      - 67
-     - south, x 57.1 to 100.0 um
-     - ``clu_data``, ``clu_last``, ``clu_ready``, ``clu_valid``
+     - south, x 57.8 to 100.3 um
+     - ``clu_data[0]`` to ``clu_data[63]``, ``clu_last``, ``clu_ready``,
+       ``clu_valid``
    * - Taus
      - 66
-     - south, x 109.5 to 152.4 um
-     - ``tau_data``, ``tau_last``, ``tau_valid``
+     - south, x 110.5 to 152.9 um
+     - ``tau_data[0]`` to ``tau_data[63]``, ``tau_last``, ``tau_valid``
    * - Register port
      - 44
-     - north, x 3.2 to 72.9 um
+     - north, x 4.0 to 72.5 um
      - ``cfg_addr``, ``cfg_rdata``, ``cfg_wdata``, ``cfg_ack``, ``cfg_req``,
        ``cfg_write``, ``cfg_clk``
    * - Clock and resets
      - 3
-     - north, x 74.5 to 87.4 um
+     - north, x 77.1 to 85.8 um
      - ``clk``, ``rst_n``, ``cfg_rst_n``
    * - Scan
      - 33
-     - north, x 89.0 to 158.7 um
+     - north, x 90.6 to 158.6 um
      - ``scan_in``, ``scan_out``, ``scan_en``
 
-The windows are drawn on a 170 um die and scale with the real width. The pin
-order file delivered with the views is the reference.
+South pins are about 0.64 um apart.
 
-Neighbour timing
-================
+Scan
+====
 
-Each neighbour drives the block's inputs with ``BUFx2_ASAP7_75t_R``. The stream
-ports see 4 fF, and the register and scan ports 10 fF. The external delay is
-the neighbour's share of the cycle, wire included, and the block keeps the
-rest.
+The block has 16 scan chains, shifted at 10 ns on both clocks with ``scan_en``
+high and every clock gate open through its test enable. Chain *k* runs from
+``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Ports
+   * - Chains
      - Clock
-     - External delay
-     - Block's share
-   * - Tracks and clusters in
-     - ``trk_*``, ``clu_*`` inputs
-     - ``clk``
-     - 375 ps
-     - 536 ps
-   * - Ready out
-     - ``trk_ready``, ``clu_ready``
-     - ``clk``
-     - 375 ps
-     - 536 ps
-   * - Taus out
-     - ``tau_*``
-     - ``clk``
-     - 470 ps
-     - 441 ps
-   * - Register port
-     - ``cfg_*``
+     - Flops a chain
+     - Run
+   * - 0
      - ``cfg_clk``
-     - 4 ns each way
-     - 5.97 ns
-   * - Scan, shift mode
-     - ``scan_*``
-     - both
-     - 2.5 ns each way
-     - 7.47 ns
+     - 50
+     - 007
+   * - 1 to 7
+     - ``clk``
+     - 480
+     - 007
+   * - 8 to 15
+     - ``clk``
+     - 479
+     - 007
 
-The block's share is the period less the external delay and the 30 ps setup
-uncertainty. Between the two clocks the block keeps its own bounds on the
-register-port crossing, given in Plover-PFTAU specification, section
-Exceptions. The tau stream has no ready, so the tau sorter must take a word in
-every cycle in which ``tau_valid`` is high, six in a row per region. The
-register port is a four-phase request and acknowledge. The register-port master
-holds ``cfg_req`` and its address and data until ``cfg_ack`` rises, and raises
-no new request until ``cfg_ack`` has fallen.
+Loading the longest chain takes 480 shift cycles, 4.8 us. The parent
+connects ``scan_in`` and ``scan_out`` to its test controller and drives
+``scan_en`` low in functional operation and during reset. The project's scan
+check shifted every chain through the final netlist of run 007 and passed.
+
+Supply and IR drop
+==================
+
+The supply pins are vertical M9 straps, 1.6 um wide, running the core height
+(y 1.07 to 80.47 um) at a 21.6 um pitch. ``VDD`` has 7 straps with the first
+centred at x 11.68 um, and ``VSS`` has 8 with the first at x 9.08 um. M8
+straps at 10.8 um join them to the block's mesh. The parent must connect every
+strap, because the block's drop was computed with each one taken as an ideal
+source.
+
+The limit is 3% static drop per rail at the typical corner, 21 mV at 0.7 V,
+and it covers the whole path from the chip's supply to the worst cell. The
+block's drop, measured from its M9 pins, and the parent's drop to those pins
+add, so the parent's share is what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst point
+     - Parent's share
+     - Run
+   * - ``VDD``
+     - 1.06% (7.4 mV)
+     - tau buffer macro
+     - 1.94% (13.6 mV)
+     - 007
+   * - ``VSS``
+     - 1.02% (7.1 mV)
+     - a candidate macro
+     - 1.98% (13.9 mV)
+     - 007
+
+Should a later run raise the block's drop, the parent's share shrinks by the
+same amount.
 
 SRAM models
 ===========
@@ -158,48 +365,84 @@ SRAM models
 The five macros are the kit's ``fakeregfile_64x64``. Its Liberty is a typical
 view only, and sign-off derates it by 10% at every corner. Every timing figure
 of a path through a macro is therefore an estimate, in the block's own
-sign-off and in the block's Liberty views at all three corners. Each macro is
-taken at 2 mW for IR analysis, which is also an estimate. The macro has no GDS,
-so it stays a black box in the block's and the chip's DRC and LVS, and the
-simulation model is the project's own.
+sign-off and in the block's Liberty views at all three corners. The port
+timing does not rest on it, since no port path passes through a macro.
+
+Each macro is taken at 2 mW for IR analysis, which is also an estimate. The
+worst drop of both rails lies at a macro, so the block's drop and the parent's
+share above depend on that allowance. A macro drawing more would take the
+difference out of the parent's share.
+
+The macro has no GDS, so it stays a black box in the block's and the chip's
+DRC and LVS. Its shipped Verilog model has other ports, so the simulation
+model is the project's own. A real memory in its place would need the block to
+be timed and signed off again.
 
 Power
 =====
 
-The block keeps its static IR drop within 3% per rail, measured from its M9
-supply pins, so the chip's own drop to those pins adds to it and must come out
-of the chip's share. The testbench's full-load, partial-load and idle runs give
-the three power figures for the hand-off. They are standard-cell power at the
-TT corner on the routed layout of run 004, with extracted parasitics and the
-activity of the gate-level runs; the macros add about 20 mW by their own
+The testbench's full-load, partial-load and idle runs give the three power
+figures for the hand-off. Each is standard-cell power at the TT corner on the
+routed layout with its extracted parasitics, from the switching activity of a
+zero-delay simulation of the final netlist. The activity window is 520 cycles
+(ten region periods) from cycle 240, with ``clk`` at 941 ps and ``cfg_clk`` at
+10 ns. The macros' power comes from their typical-only view and is an
 estimate, which is not part of the ratios.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 32 12 12 10 12 8
 
-   * - Run
+   * - Load
      - Traffic
+     - Standard cells
+     - Share of full load
      - Limit
-     - Power
+     - Macros, estimate
+     - Run
    * - Full load
-     - full regions at the period
+     - 36 full regions (24 tracks, 20 clusters), last words 52 cycles
+       apart
+     - 7.259 mW
      - 
-     - 7.342 mW
+     - 
+     - 11.03 mW
+     - 007
    * - Partial load
-     - a quarter of the tracks and clusters
-     - 45% of full load
-     - 3.183 mW (43.4%)
+     - 36 regions of 6 tracks and 5 clusters, at the same spacing
+     - 3.153 mW
+     - 43.4%
+     - 45%
+     - 3.74 mW
+     - 007
    * - Idle
-     - clock running, no valid input
-     - 15% of full load
-     - 0.574 mW (7.8%)
+     - clock running, no valid input, a few register reads and writes
+     - 0.599 mW
+     - 8.3%
+     - 15%
+     - 0.64 mW
+     - 007
+
+For supply planning, the sign-off's own power check gives 27.3 mW for the
+whole block at TT on the full-load run (run 007). Its macro estimate is
+larger (20.5 mW of the total), so that figure is the safer one for the
+parent's grid.
+
+Partial load keeps only 1.6 points of margin, because the link and cone region
+gates stay open at the 52-cycle rate of the partial run.
 
 Views
 =====
 
 ``make views`` builds these views from the final layout into
 ``build/pftau/views``. Each Liberty view is written in a session with only its
-own corner loaded, and without the neighbours' input drivers.
+own corner loaded, and without the neighbours' input drivers. ``make
+views-check`` reads each back against the layout. The Liberty arcs carry no
+OCV derate, so the parent applies its own 5% to them, as to any cell: at SS
+the clock-to-output arcs lie 19 ps under the block's derated timing at the
+median and 28.75 ps at worst (``tau_valid``), and within 0.5 ps of it without
+derates (run 007). The files of a release, with their sizes and checksums, are
+listed in Plover-PFTAU release notes, section Views.
 
 .. list-table::
    :header-rows: 1
@@ -210,24 +453,75 @@ own corner loaded, and without the neighbours' input drivers.
    * - GDS
      - Layout, with the macros as black boxes.
    * - LEF
-     - Outline, pins, M9 supply straps and routing obstructions on M1 to M7.
+     - Outline, signal pins on M5, M9 supply pins, and obstructions on M1 to
+       M7 and over the M8 and M9 straps.
    * - Liberty
-     - Timing at SS, TT and FF, estimates wherever a path meets a macro.
+     - Timing at SS, TT and FF from the clock pins, the tree included,
+       estimates wherever a path meets a macro.
    * - Netlist
      - Routed netlist with scan chains stitched.
    * - SPEF
      - Parasitics of the routed block.
    * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``.
+     - One constraint file for each mode, ``func`` and ``shift``, with the
+       shared constraints and the port drivers and loads.
    * - Pin order
      - Pin names, edges, positions and layers, west to east on each edge.
-   * - Power
-     - The full, partial and idle figures above.
 
-Scan
-====
+Limitations
+===========
 
-The block has 16 scan chains, shifted at 10 ns with ``scan_en`` high. No chain
-mixes ``clk`` and ``cfg_clk`` flops. The chip connects ``scan_in`` and
-``scan_out`` to its test controller and drives ``scan_en`` low in functional
-operation. The chain lengths are given by the stitched netlist.
+These are the known limits of the block as delivered, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Limitation
+     - Reason
+     - What follows
+   * - Timing through the macros is an estimate at every corner.
+     - The kit's macro has a typical Liberty view only, derated by 10%.
+     - The slack of internal paths through a macro is uncertain. The port
+       budgets are not affected.
+   * - The macros' power, and with it the static drop, is an estimate.
+     - Each macro is taken at 2 mW, and the worst drop lies at a macro.
+     - The parent's share of the drop holds only while the macros stay
+       within that allowance.
+   * - The macros are black boxes in DRC and LVS.
+     - The kit's macro has no layout.
+     - The chip's DRC and LVS see the same black boxes.
+   * - LVS extracts no devices.
+     - The kit has no LVS deck, so sign-off traced the GDS's metal and vias
+       to the cells' pins.
+     - Connectivity is checked, device parameters are not.
+   * - DRC ran on 36 of the die's 153 windows, and 17,993 markers in 13 rule
+       classes that stock blocks also break were not judged (run 007).
+     - The sign-off runs its deck on a sample of windows and does not judge
+       the kit's known marker classes.
+     - The chip's DRC covers the whole block.
+   * - No antenna check.
+     - The kit has no antenna rules.
+     - Antenna effects are not checked at the block level.
+   * - The slow and fast corners share one set of RC rules.
+     - ASAP7 has one set.
+     - Wire parasitics are the same at SS and FF, and only the cells differ.
+   * - The IR drop is static, with ideal supplies at every M9 strap.
+     - The sign-off's drop analysis is static.
+     - The parent adds its own drop within its share, and dynamic drop is
+       not analysed.
+   * - Glitch power is left out.
+     - The activity comes from a zero-delay simulation.
+     - The power figures are low by the glitch share.
+   * - The switching of ``scan_en`` is not timed.
+     - Each mode holds ``scan_en`` at a constant, and capture with
+       ``scan_en`` at 0 is timed as functional mode.
+     - The test controller must let ``scan_en`` settle before the next clock
+       edge, for example by changing it with the clocks stopped.
+   * - Equivalence was proved only with ``scan_en`` at 0, and 24 of the
+       22,541 compare points of the netlist-to-RTL check rest on 20,000
+       random cycles (run 007).
+     - The equivalence checks compare the functional mode, and the check
+       fell back to simulation for a few state bits of the seed list.
+     - The scan paths are covered by the project's shift simulation of every
+       chain on the final netlist.
