@@ -1,0 +1,238 @@
+===============================
+Plover-PFTAU release notes, 1.0
+===============================
+
+Release
+=======
+
+Release 1.0 delivers ``pftau``, the particle-flow tau finder of one phi sector
+of a Level-1 correlator trigger, as one flat hard block for ASAP7.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Version
+     - 1.0
+   * - Commit
+     - 56bf5b6
+   * - Block
+     - ``pftau``, ``CLUSTERS`` 20, five 64x64 register-file macros
+   * - Die
+     - 162.864 x 81.540 um, frozen with the RTL
+   * - Release run
+     - run 007, a clean checkout of 56bf5b6, SIGNOFF PASS with the release
+       bars
+
+Design
+======
+
+For every region the block takes up to 24 tracks and up to 20 calorimeter
+clusters on two 64-bit valid/ready streams. It links each track to its nearest
+compatible cluster, builds charged and neutral candidates, picks up to six
+seeds and sums signal and isolation pT in a cone around each. Six tau words per
+region leave on a 64-bit valid stream, and they match the reference model bit
+for bit. The thresholds and the cone table sit behind a request and
+acknowledge register port on its own 10 ns clock, asynchronous to the core
+clock. A scan shift mode drives 16 chains at 10 ns.
+
+The block is built for a 941 ps core clock (1.0625 GHz) at the SS corner
+(0.63 V, 100 C) and takes one region every 52 cycles, the candidate count plus
+eight. The ports, registers and reset behaviour are given in Plover-PFTAU
+interface, and the port budgets, clock insertion, reset order, pins, supply
+and power figures for the parent in Plover-PFTAU integration.
+
+Measured results
+================
+
+Run 007 built commit 56bf5b6 from a clean checkout with ``make signoff``,
+asking the sign-off for its release bars, under which nothing may stand open.
+It ended in SIGNOFF PASS, and the project's own checks passed in the same
+command. The views were then built from that layout with ``make views`` and
+read back with ``make views-check``. The figures below are from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 34 10
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Setup slack, ``func``, SS
+     - 0 ps or more at 941 ps
+     - +34.5 ps
+     - 007
+   * - Hold slack, both modes
+     - 0 ps or more
+     - +7.8 ps at FF
+     - 007
+   * - Cycles between regions
+     - 52 (candidates plus 8)
+     - 52
+     - 007
+   * - Latency, last input word to last tau word
+     - 108 cycles at 20 clusters
+     - 98 cycles
+     - 007
+   * - Idle standard-cell power
+     - 15% of full load
+     - 8.3% (0.599 of 7.259 mW, TT)
+     - 007
+   * - Partial-load standard-cell power
+     - 45% of full load
+     - 43.4% (3.153 mW, TT)
+     - 007
+   * - Flops behind clock gates
+     - 90% or more
+     - 99.0% (7,172 of 7,242)
+     - 007
+   * - SLVT cells
+     - 32% or less
+     - 5.4% (2,051 of 37,844)
+     - 007
+   * - Static IR drop
+     - 3% per rail
+     - 1.06% (7.4 mV) on ``VDD``
+     - 007
+   * - Synthesized cells
+     - 80,000 or fewer
+     - 32,873
+     - 007
+   * - Die area
+     - 13,280 um2 or less
+     - 13,279.9 um2
+     - 007
+   * - Mutants caught
+     - 85% of all, 70% in control logic
+     - 93% (28 of 30), 95% (19 of 20)
+     - 007
+   * - RTL coverage
+     - 90% of lines and of branches
+     - 100% of lines, 96.3% of branches
+     - 007
+   * - Scan shift through every chain
+     - every chain shifts
+     - pass, 16 chains, 7,242 flops
+     - 007
+   * - Four-state reset check, both reset orders
+     - no control output unknown after reset
+     - pass
+     - 007
+
+Changes since run 005
+=====================
+
+* The core performs no register access while the register port is in reset.
+  It takes ``cfg_rst_n`` through a three-stage synchronizer of its own on
+  ``clk``, so the two resets can be applied and released in either order,
+  including at power-up (Plover-PFTAU design review, finding R16).
+* The four-state check also powers the block up with the core released first.
+  The placed netlist of run 005 fails that order, with the configuration
+  registers unknown after reset, which is the fault that the change above
+  removes.
+* The testbench gained cases for the reset order, a stream running ahead of
+  the other past its bank's slack, and the exact rule of a register write
+  against a region's start. Its macro model fails a run on any macro access
+  while the core is in reset. ``make sizes`` runs the bench at 12 and 16
+  clusters.
+* The hand-off views are read back against the layout (``make views-check``)
+  and listed with their checksums (``make manifest``).
+* The limits took a ceiling of 80,000 synthesized cells and a die-area goal
+  of 13,280 um2.
+
+Open and estimated
+==================
+
+* The five macros are the kit's ``fakeregfile_64x64``, whose Liberty is a
+  typical view only. Sign-off derates it by 10% at every corner, so every
+  timing figure of a path through a macro is an estimate, in sign-off and in
+  the Liberty views.
+* Each macro is taken at 2 mW for the IR analysis, and the worst drop of each
+  rail lies at a macro, so the drop and the parent's share of the limit are
+  estimates. The macros' power in the power figures comes from their
+  typical-only view and is an estimate as well.
+* The macro has no layout and is a black box in DRC and LVS.
+* Partial-load power keeps 1.6 points of margin to its limit.
+* Three mutants survive, none of which changes anything at the ports or at
+  the macro pins, as Plover-PFTAU specification, section Verification,
+  explains.
+* The other limits of the delivered block, and what follows from each for the
+  parent, are listed in Plover-PFTAU integration, section Limitations.
+
+Views
+=====
+
+Run 007 built the views with ``make views`` from its final layout and read
+each back with ``make views-check``: the LEF's size, pins and M9 supply pins
+against the layout and the pin order, every Liberty view in the timer with an
+arc for every timed port, and the GDS with its top cell and the five macros as
+black boxes. The Liberty view at SS agrees with the block's own input timing
+within 0.01 ps, and its clock-to-output arcs carry no OCV derate, so the parent
+applies its own. The views are built, not committed. The table below is the
+manifest that ``make manifest`` wrote in run 007, pasted unchanged.
+
+.. Generated by checks/view_manifest.py from the views folder. Do not edit.
+
+The table lists every hand-off view with its size and SHA-256 digest. It is generated by
+``checks/view_manifest.py`` (``make manifest``) from the views that ``make views`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 66
+
+   * - file
+     - content
+     - bytes
+     - SHA-256
+   * - ``6_final.fast.spef``
+     - parasitics, fast corner
+     - 36205905
+     - ``5611bba7c1c0dc4195b021e4ecbddd280dec980529db01266634aaeaca3395b6``
+   * - ``6_final.gds``
+     - layout
+     - 59141194
+     - ``52b8a6c1aa15541505deef3e03a57fdfa77c5d7c8042631c2511ef97bf1bed01``
+   * - ``6_final.slow.spef``
+     - parasitics, slow corner
+     - 36205905
+     - ``5611bba7c1c0dc4195b021e4ecbddd280dec980529db01266634aaeaca3395b6``
+   * - ``6_final.v``
+     - netlist
+     - 4841723
+     - ``6a308d00a0ea8e7e3e9906dbb772c3b0ee7eefd4e60500344d23b482783cb39e``
+   * - ``pftau.lef``
+     - abstract
+     - 1417849
+     - ``c88e8d8f623c7fe28d89e79baca71953fbd8127bfc5bc9b5057e9d4784bc9ec8``
+   * - ``pftau_FF.lib``
+     - timing model, FF corner
+     - 592547
+     - ``2a18dafb2e2a78d129633574c5668515b25f6ec9cc26b6ed364f5a2e24d30925``
+   * - ``pftau_SS.lib``
+     - timing model, SS corner
+     - 599645
+     - ``e0b21492ae6cb4414f1ec7a7f651ead6b0643dd3c4b6c425af4942feb25b84b8``
+   * - ``pftau_TT.lib``
+     - timing model, TT corner
+     - 605701
+     - ``e0a976639e54892843a411fa1078edccab77b7eed900c67d95962c90c70b5c77``
+   * - ``pftau_common.sdc``
+     - constraints
+     - 3172
+     - ``60c46a9eaf3c14632c6aab4eb3d7ae5f6a2d7b37077bef4b9d691174e0aa4b5c``
+   * - ``pftau_func.sdc``
+     - constraints
+     - 1947
+     - ``174979091da98fecdf5267296cb19eb3be498416a4f84c21ec4799058b0b29a3``
+   * - ``pftau_pins.csv``
+     - pin order
+     - 9864
+     - ``b4d719939262fd811fc90d508d3a4ca3ade35ed9a833f7ba6eeb5f518ddefe4f``
+   * - ``pftau_ports.sdc``
+     - constraints
+     - 571
+     - ``004b461f260fd7e29716a39e46909ca3273e8ba438c32bb925768be32295c326``
+   * - ``pftau_shift.sdc``
+     - constraints
+     - 1883
+     - ``9e65b3d5b9306183e43316a043f8b4110d0e0ac7f58584862289e0847074557b``
