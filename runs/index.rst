@@ -88,6 +88,16 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,184
      - Run 006: sign-off of the reset-order change, with the figures recorded
+   * - 007
+     - 20
+     - release sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,184
+     - Run 007: release 1.0 from a clean checkout
 
 ``signoff.csv`` beside this table holds the main figures of run 006, written by
 the sign-off command's ``--record``. Run 005's record check compared against
