@@ -276,7 +276,9 @@ sorter must take a word in every cycle in which ``tau_valid`` is high.
      - seed phi
    * - [52]
      - 1 when the seed is present
-   * - [63:53]
+   * - [55:53]
+     - charged count, 0 to 7 (release 1.1). Release 1.0 sends zero.
+   * - [63:56]
      - zero
 
 A word without a seed is all zeros. The latency from the edge that transfers
@@ -312,12 +314,20 @@ with truncation and saturation as stated.
    candidate's pT goes to the signal sum when ``d`` is at or below the seed's
    radius, and to the isolation sum when ``d`` is above the radius and at or
    below ``ISO_DR2``. The seed counts in its own signal sum.
+6. The charged count is the number of kept tracks with ``d`` at or below the
+   seed's radius, the seed included, saturated at 7. Neutral candidates never
+   count. Release 1.0 sends zeros in its place.
 
 For example, with ``ISO_DR2`` = 1000, a seed of pT 40 at eta 0, phi 0 (radius
 324) and a candidate at eta 40, phi 0, the difference +40 clamps to 31 and
 ``d`` = 961, so the candidate counts as isolation. The opposite order would
 give -32 and 1024, outside the cone. A seed at eta 40 and a candidate at eta 0
 give -40, clamped to -32, and ``d`` = 1024, which is not counted.
+
+As an example of the count, take a seed of pT 400 (radius 64) with two more
+tracks at ``d`` = 1 and 64, one at ``d`` = 65 and a cluster at ``d`` = 2. Its
+word carries a charged count of 3. With eight more tracks inside the radius it
+would carry 7.
 
 Register port
 =============

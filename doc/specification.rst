@@ -220,10 +220,20 @@ radius the candidate's pT is added to the signal sum, and when ``d`` is above
 the radius and at or below ``ISO_DR2`` it is added to the isolation sum. The
 seed itself has ``d`` = 0 and counts as signal. Both sums saturate at 65535.
 
+From release 1.1 the lane also counts the charged candidates of its signal
+cone, which are the kept tracks (slots below ``TRACKS``) with ``d`` at or below
+the radius, the seed included. The count saturates at 7. A neutral candidate
+in the cone adds its pT to the signal sum but nothing to the count. For
+example, a seed with two other tracks and a cluster inside its radius counts
+3, and one with eight other tracks inside counts 7. The cone pipeline tags each
+slot read as charged by its slot number, and the count is loaded on the first
+slot like the sums and shares their clock gate.
+
 The tau word of lane *k* holds the signal sum in [15:0], the isolation sum in
-[31:16], the seed's eta in [41:32] and phi in [51:42], and a 1 in bit 52. Bits
-[63:53] are zero. A lane without a seed gives an all-zero word. The six words
-leave in seed order.
+[31:16], the seed's eta in [41:32] and phi in [51:42], a 1 in bit 52, and the
+charged count in [55:53]. Release 1.0 sends zeros in [55:53]. Bits [63:56] are
+zero. A lane without a seed gives an all-zero word. The six words leave in
+seed order.
 
 Configuration per region
 ------------------------
@@ -817,7 +827,9 @@ Verification
 The self-checking testbench drives the block at its ports and compares every
 region's six tau words with the reference model, for each configuration that
 can have been in force for that region. Its runs are selected by
-``+test=NAME``.
+``+test=NAME``. The release 1.0 testbench expects zeros in the charged count,
+and the release 1.1 testbench compares the count with the model like every
+other bit.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +850,10 @@ can have been in force for that region. Its runs are selected by
        word may appear.
    * - ``seeds``
      - 30 full regions at the period whose seeds jump across the region from
-       one region to the next.
+       one region to the next. In release 1.1 they follow four regions built
+       for the charged count, with 1, 2, 3, 7, 8 and 24 tracks in a cone,
+       clusters inside cones, a track just outside a radius, lanes without a
+       seed and a region without any.
    * - ``sparse``
      - Regions of one or two tracks with every cluster among full ones, and
        regions without tracks or clusters back to back, some with null words.
@@ -878,7 +893,10 @@ only for a complete input bank, and each cone lane's seed copy holds from its
 first use to its tau word. All twelve runs pass on the RTL at 20 clusters, and
 ``make sizes`` runs all twelve at 12 and 16 clusters from a copy of the
 package, where the latency is 90 and 94 cycles against bounds of 92 and 100,
-and a region takes 44 and 48 cycles, its candidates plus eight.
+and a region takes 44 and 48 cycles, its candidates plus eight. The release
+1.1 testbench passes all twelve runs on the release 1.1 RTL, and
+``make eco-sizes`` gives the same latency and region figures at 12 and 16
+clusters.
 
 The sign-off's mutant check caught 28 of 30 drawn mutants and 19 of 20 in
 control logic in run 006. The survivors change nothing at the ports or at the
@@ -889,6 +907,12 @@ interface leaves unspecified, and the cone's region gate held open (see
 Clock tree and scan). A tau-memory read in the first reset cycle, which survived
 earlier runs, is now caught by the macro model's check of the reset rule in
 Memories.
+
+On release 1.1 the same check caught 29 of 30 and 19 of 20. Its draw put one
+mutant into the count logic (a slot tag inverted in the cone pipeline), which
+the testbench caught. The ``add_valid && add_last`` condition was proved
+equivalent this time, and the two survivors are the read word and the region
+gate above.
 
 Measured results
 ================

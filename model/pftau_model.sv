@@ -31,6 +31,7 @@ package pftau_model;
 
   localparam int PT_MAX = 16383;
   localparam int SUM_MAX = 65535;
+  localparam int COUNT_MAX = 7;
 
   // Configuration
   function automatic config_t default_config();
@@ -212,8 +213,9 @@ package pftau_model;
     end
   endfunction
 
-  // Six tau words of one region
-  function automatic taus_t region_taus(region_t r, config_t c);
+  // Six tau words of one region. Release 1.0 sends zeros where release 1.1 puts the charged
+  // count, so the count is filled in only when charged_count is set.
+  function automatic taus_t region_taus(region_t r, config_t c, bit charged_count = 1'b0);
     taus_t taus = '0;
     int neutral_pt [CLUSTERS];
     int seed [SEEDS];
@@ -227,11 +229,13 @@ package pftau_model;
         int radius = int'(c.cone_dr2[cone_index(int'(s.pt))]);
         int signal = 0;
         int isolation = 0;
+        int charged = 0;
 
         for (int i = 0; i < int'(r.trk_count); i++) begin
           int d = dr2(r.trk[i], s);
           if (d <= radius) begin
             signal = saturate(signal + int'(r.trk[i].pt), SUM_MAX);
+            charged = saturate(charged + 1, COUNT_MAX);
           end else if (d <= int'(c.iso_dr2)) begin
             isolation = saturate(isolation + int'(r.trk[i].pt), SUM_MAX);
           end
@@ -251,6 +255,9 @@ package pftau_model;
         taus[k][41:32] = s.eta;
         taus[k][51:42] = s.phi;
         taus[k][52] = 1'b1;
+        if (charged_count) begin
+          taus[k][55:53] = 3'(charged);
+        end
       end
     end
     return taus;
