@@ -16,7 +16,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 
 # Sources
-RTL := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(RELEASE_RTL)
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -264,7 +265,7 @@ sizes:
 # CI: the bench and its runs at the other sizes, the flow through global placement, equivalence
 # of the placed netlist, the floorplan and scan checks with their bad inputs, and the early
 # constraint run
-ci: bench sizes equiv checks checks-test dft early
+ci: bench sizes equiv checks checks-test dft early eco-ci
 
 # Worst paths through the known risks, with the sign-off's slow-corner parasitics
 RISK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
@@ -281,6 +282,106 @@ signoff: final
 	$(MAKE) risk-paths
 	$(MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(BUILD)/6_final.slow.spef
 	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) signoff-eco
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.1: functional ECO on release 1.0's routed layout
+# The patches in eco/ apply to copies of rtl/ and tb/ in the ECO's build folder. The ECO synthesizes
+# the patched RTL, carries the changed cones into the routed database and signs off on its own
+# configuration, which names release 1.0's layout as its start.
+ECO_BUILD := build/$(TOP)_eco
+ifeq ($(BUILD),build/$(TOP))
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
+ECO_TB := $(ECO_SRC)/tb
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+
+.PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-checks eco-views eco-lef-check eco-lef-check-test signoff-eco
+
+$(ECO_BUILD)/src.stamp: FORCE
+	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL, with release 1.0's script and settings
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/applied FORCE
+	$(ECO_MAKE) synth
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+# Cones of the new registers, from the release's and the patched netlists
+$(ECO_BUILD)/eco_cones.tcl: $(SYNTH_NETLIST) $(ECO_BUILD)/synth.v flow/eco_cones.py
+	python3 flow/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_BUILD)/synth.v --out $@.tmp
+	mv $@.tmp $@
+
+# The ECO's layout, from release 1.0's routed database
+$(ECO_BUILD)/6_final.stamp: FORCE $(BUILD)/6_final.odb $(ECO_BUILD)/eco_cones.tcl
+	$(call refresh,$@,$(BUILD)/6_final.def $(ECO_BUILD)/eco_cones.tcl flow/functional_eco.tcl flow/gds_merge.py flow/image.tcl $(FLOW_COMMON),eco)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_CONES=$(ECO_BUILD)/eco_cones.tcl \
+	  $(PNR) flow/functional_eco.tcl 2>&1 | tee $(ECO_BUILD)/6_final.log
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+
+eco: $(ECO_BUILD)/6_final.odb
+
+# Own checks on the ECO's layout, by the release's targets in its build folder: power from the
+# patched power bench, gating, threshold voltages, scan shift, the four-state check, equivalence of
+# the ECO's netlist with the patched RTL, and the worst paths through the known risks
+ECO_OLD := -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def
+ECO_POWER_BENCH = $(ECO_TB)/fakeregfile_64x64.sv $(ECO_SRC)/rtl/$(TOP)_pkg.sv model/$(TOP)_model.sv \
+  $(ECO_TB)/$(TOP)_tb.sv $(ECO_TB)/$(TOP)_power_tb.sv
+
+eco-equiv: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_BUILD)/6_final.v
+
+eco-checks: $(ECO_BUILD)/6_final.odb eco-src
+	$(ECO_MAKE) $(ECO_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef
+	$(ECO_MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(ECO_BUILD)/6_final.slow.spef POWER_BENCH="$(ECO_POWER_BENCH)"
+	$(ECO_MAKE) dft DFT_NETLIST=$(ECO_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
+
+# Hand-off views of the ECO's layout, read back as release 1.0's, with the LEF unchanged from 1.0's
+eco-views: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) $(ECO_OLD) views
+	$(ECO_MAKE) views-check
+	$(ECO_MAKE) manifest
+	$(MAKE) eco-lef-check eco-lef-check-test
+
+eco-lef-check:
+	checks/same_lef.py $(BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP).lef
+
+eco-lef-check-test:
+	tests/views/move_pin.py $(ECO_BUILD)/views/$(TOP).lef 'tau_data[55]' $(ECO_BUILD)/lef_case.lef
+	@if checks/same_lef.py $(BUILD)/views/$(TOP).lef $(ECO_BUILD)/lef_case.lef > $(ECO_BUILD)/lef_case.log 2>&1; then \
+	  echo "eco-lef-check-test: a LEF with a moved pin passed" >&2; exit 1; fi
+	@echo "eco-lef-check-test: fails as it must: $$(tail -1 $(ECO_BUILD)/lef_case.log)"
+
+signoff-eco: eco eco-src
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-equiv eco-checks
+
+# The patched bench and its runs at the other CLUSTERS values, on the patched RTL
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/eco_bench
+
+# CI runs the patched bench without mutants, and at the other sizes
+eco-ci: eco-src
+	$(MAKE) eco-bench BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) eco-sizes
+
+eco-sizes: eco-src
+	tests/sizes/run_sizes.py --design eco/design.json --clusters $(SIZES_CLUSTERS) \
+	  --macro-model $(ECO_TB)/fakeregfile_64x64.sv --cell-model $(SIZES_CELL_MODEL) --out $(ECO_BUILD)/sizes
+endif

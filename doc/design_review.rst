@@ -8,7 +8,13 @@ case, and the specification carries each fix. Findings R1 to R11 are from the
 first review, R12 to R15 from the second, and R16 to R18 from the review of
 the design as built, which read the changes made after the second review
 against the requirements, the specification, the interface and the RTL
-without running anything.
+without running anything. R19 to R23 are from the review of the release 1.1
+ECO plan (the charged count), which worked the seed counted once, eight or
+more charged candidates in a cone, a neutral candidate in a cone, a word
+without a seed, regions back to back, a core reset in mid-region and
+``CLUSTERS`` at 12 and 16 through the plan and the patched RTL, in simulation
+on copies of the bench and model. None of those cases showed a fault; the
+findings are about scan, clocks, cells and documents.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -274,3 +280,51 @@ from 12 to 20 against the fixed schedule by reading.
        from three edges before to three edges after the write; it failed
        on RTL copies with a one-stage and a four-stage request synchronizer
      - passes on RTL (bench, 1 run)
+   * - R19
+     - The plan put each new flop into the chain of the nearest release 1.0
+       flop. Every lane's sum flops sit on core chain 15, so 22 of the 25 new
+       flops went there: with the flops inserted so into a copy of the
+       release 1.0 netlist, the scan check failed with "chains on clk hold
+       479 to 501 flops, not an equal share".
+     - serious
+     - Each core chain takes as many new flops as it lacks, to 481 and 482.
+       A chain more than 40 um from the new flop takes it at its head, so
+       that the long wires belong to the scan input and the new flop and no
+       functional net of release 1.0 gains a long load.
+     - scan shift check on the ECO's netlist (``make eco-checks``)
+     - passes on the ECO layout (scan, run 008)
+   * - R20
+     - The plan's count flops join their lane's sum clock leaf, which
+       already drives 32 flops, the fanout limit of the constraints, so six
+       leaves would drive 35.
+     - minor
+     - Each lane sum leaf gets a twin of its buffer, on the same input, for
+       its three count flops.
+     - sign-off electrical check on the ECO layout
+     - passes on the ECO layout (run 008)
+   * - R21
+     - The three tie cells of the tau SRAM's write-data pins 53 to 55 lose
+       their loads when the pins take the count, and the plan left them in
+       place without saying so.
+     - minor
+     - The plan states that they stay, because the ECO removes no cell of
+       the start layout. They serve no function in release 1.1.
+     - none (a cell without a load changes no function)
+     - open, kept by choice
+   * - R22
+     - The plan put the slot tag on a free-running region clock. The cone's
+       region clock is gated by the cone's region gate.
+     - minor
+     - The plan names the cone's region clock.
+     - none (wording)
+     - fixed in the plan
+   * - R23
+     - The specification (Cone lanes) and the interface (Tau stream) still
+       said that bits [63:53] are zero. A region with one track of pT 500
+       gives a release 1.1 word with [55:53] = 1.
+     - minor
+     - Both give the field for release 1.1 and say that release 1.0 sends
+       zeros there.
+     - ``seeds`` in the release 1.1 bench, with regions built for counts of
+       1, 2, 3, 7 and 24 tracks in a cone and lanes without a seed
+     - passes on the patched RTL (bench, all runs)
