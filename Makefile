@@ -229,13 +229,15 @@ manifest:
 
 # The README's small picture of the final layout. OpenROAD draws it, because the router accepts
 # save_image and writes nothing, so the picture must exist before it replaces the old one.
+PICTURE_FILE ?= doc/images/pftau_layout.png
+
 picture: $(BUILD)/6_final.def
 	@mkdir -p doc/images
 	rm -f $(BUILD)/layout_picture.png
 	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout_picture.png IMAGE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 	@test -s $(BUILD)/layout_picture.png || { echo "picture: no image was written" >&2; exit 1; }
-	cp $(BUILD)/layout_picture.png doc/images/pftau_layout.png
+	cp $(BUILD)/layout_picture.png $(PICTURE_FILE)
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -300,7 +302,7 @@ ECO_TB := $(ECO_SRC)/tb
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
-.PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-checks eco-views eco-lef-check eco-lef-check-test signoff-eco
+.PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-checks eco-views eco-lef-check eco-lef-check-test eco-picture signoff-eco
 
 $(ECO_BUILD)/src.stamp: FORCE
 	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
@@ -353,6 +355,9 @@ eco-checks: $(ECO_BUILD)/6_final.odb eco-src
 	$(ECO_MAKE) dft DFT_NETLIST=$(ECO_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
 
 # Hand-off views of the ECO's layout, read back as release 1.0's, with the LEF unchanged from 1.0's
+eco-picture: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) $(ECO_OLD) picture PICTURE_FILE=doc/images/pftau_eco_layout.png
+
 eco-views: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $(ECO_OLD) views
 	$(ECO_MAKE) views-check
