@@ -302,7 +302,7 @@ ECO_TB := $(ECO_SRC)/tb
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
-.PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-checks eco-views eco-lef-check eco-lef-check-test eco-picture signoff-eco
+.PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-paths eco-checks eco-views eco-lef-check eco-lef-check-test eco-picture signoff-eco
 
 $(ECO_BUILD)/src.stamp: FORCE
 	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
@@ -349,7 +349,15 @@ ECO_POWER_BENCH = $(ECO_TB)/fakeregfile_64x64.sv $(ECO_SRC)/rtl/$(TOP)_pkg.sv mo
 eco-equiv: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_BUILD)/6_final.v
 
+eco-paths: $(ECO_BUILD)/6_final.odb
+	for corner in SS FF; do \
+	  BUILD_DIR=$(ECO_BUILD) FLOW_CORNERS="view $$corner" PATHS_CORNER=$$corner $(PNR) flow/eco_paths.tcl \
+	    > $(ECO_BUILD)/eco_paths_$$corner.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_paths_$$corner.log >&2; exit 1; }; \
+	  grep '^Worst' $(ECO_BUILD)/eco_paths_$$corner.log; \
+	done
+
 eco-checks: $(ECO_BUILD)/6_final.odb eco-src
+	$(MAKE) eco-paths
 	$(ECO_MAKE) $(ECO_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef
 	$(ECO_MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(ECO_BUILD)/6_final.slow.spef POWER_BENCH="$(ECO_POWER_BENCH)"
 	$(ECO_MAKE) dft DFT_NETLIST=$(ECO_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv

@@ -18,7 +18,9 @@ read_spef $build_dir/6_final.slow.spef
 
 write_timing_model -library_name pftau_$view_corner -cell_name pftau $view_dir/pftau_$view_corner.lib
 if {$view_corner eq "SS"} {
-  write_abstract_lef $view_dir/pftau.lef
+  # Every layer that the block uses is blocked over the whole die, as the parent routes nothing
+  # across the block, so an ECO's new wires leave the abstract as it was
+  write_abstract_lef -bloat_occupied_layers $view_dir/pftau.lef
 
   # Pin order: name, edge, centre and layer of every signal pin, west to east and south to north
   set block [ord::get_db_block]

@@ -6,7 +6,7 @@ import sys
 
 source, pin, target = sys.argv[1:4]
 text = open(source).read()
-match = re.search(r"(PIN\s+" + re.escape(pin) + r"\b.*?RECT\s+)([\d.]+)", text, re.S)
+match = re.search(r"(PIN\s+" + re.escape(pin) + r"\s.*?RECT\s+)([\d.]+)", text, re.S)
 if not match:
     sys.exit(f"move_pin: no shape of pin {pin} in {source}")
 moved = f"{float(match.group(2)) + 0.048:.3f}"
