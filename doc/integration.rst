@@ -8,8 +8,16 @@ Block
 Plover-PFTAU is delivered as one flat hard block, ``pftau``, for ASAP7, built
 with ``CLUSTERS`` at 20. The die is 162.864 x 81.540 um, a 2:1 rectangle with
 its long side south, and it holds five 64x64 register-file macros and 38,297
-placed cells (run 007). The outline is frozen with the RTL, and the LEF is the
-reference. The processor uses four instances, one per phi sector, and each is
+placed cells in release 1.0 (run 007), 38,469 in release 1.1 (run 009). The
+outline is frozen with the RTL, and the LEF is the reference.
+
+Release 1.1 differs from release 1.0 at its ports only in ``tau_data[55:53]``,
+which carries the charged count of each tau word (Plover-PFTAU interface, Tau
+stream). Its layout is release 1.0's with 172 cells added by a functional ECO,
+so its outline, pins, pin order, macros, supply grid and clock tree are
+release 1.0's, and so is its LEF. Where a figure below names run 007 only, the
+ECO did not change it by more than the sign-off's 2% tolerance, and run 009's
+value is in the release notes. The processor uses four instances, one per phi sector, and each is
 independent of the others.
 
 Signals are routed on M2 to M7, and M7 also carries part of the supply mesh.
@@ -20,7 +28,8 @@ Every figure below names the run that measured it, so that a later sign-off
 can replace it in its table. Run 007 is the release run of version 1.0: a
 clean checkout built with ``make signoff`` and signed off with the release
 bars, SIGNOFF PASS, with the project's own checks passing in the same
-command.
+command. Run 009 is the release run of version 1.1, which did the same for
+both releases.
 
 Clocks
 ======
@@ -310,14 +319,18 @@ high and every clock gate open through its test enable. Chain *k* runs from
      - 007
    * - 1 to 7
      - ``clk``
-     - 480
-     - 007
+     - 480 in release 1.0, 481 in release 1.1
+     - 007, 009
    * - 8 to 15
      - ``clk``
-     - 479
-     - 007
+     - 479 in release 1.0; 481 in release 1.1, 482 on chains 11 and 15
+     - 007, 009
 
-Loading the longest chain takes 480 shift cycles, 4.8 us. The parent
+Loading the longest chain takes 480 shift cycles in release 1.0 and 482 in
+release 1.1, 4.8 us. The release 1.1 ECO put each of its 25 new flops into a
+chain that was short of the others, so chains 1 to 10 begin with a flop of the
+cone unit, reached by a buffered scan wire from the chain's first release 1.0
+flop. The parent
 connects ``scan_in`` and ``scan_out`` to its test controller and drives
 ``scan_en`` low in functional operation and during reset. The project's scan
 check shifted every chain through the final netlist of run 007 and passed.
@@ -453,8 +466,10 @@ listed in Plover-PFTAU release notes, section Views.
    * - GDS
      - Layout, with the macros as black boxes.
    * - LEF
-     - Outline, signal pins on M5, M9 supply pins, and obstructions on M1 to
-       M7 and over the M8 and M9 straps.
+     - Outline, signal pins on M5, M9 supply pins, and every layer that the
+       block uses, M1 to M9, blocked over the whole die. The parent joins the
+       block's supply at its M9 pins and routes nothing across it. The LEF of
+       release 1.1 is equal to release 1.0's.
    * - Liberty
      - Timing at SS, TT and FF from the clock pins, the tree included,
        estimates wherever a path meets a macro.
@@ -525,3 +540,13 @@ These are the known limits of the block as delivered, each with its reason.
        fell back to simulation for a few state bits of the seed list.
      - The scan paths are covered by the project's shift simulation of every
        chain on the final netlist.
+   * - Release 1.1 keeps three tie cells without a load.
+     - The ECO removes no cell of release 1.0, and the tau SRAM's write pins
+       53 to 55 left their tie cells for the count.
+     - None at the ports. They add a little leakage.
+   * - In release 1.1, 13 of the new scan flops sit up to 130 um from the
+       chains they join.
+     - Each chain took as many of the 25 new flops as it lacked, so that the
+       chains stay within one flop of each other.
+     - Their scan wires are buffered and meet the slew limits, and the shift
+       check passes on every chain. Their shift paths keep more than 6 ns of setup slack (run 008).

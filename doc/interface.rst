@@ -109,7 +109,8 @@ Ports
      - 64
      - ``clk``
      - south
-     - Tau word.
+     - Tau word. It holds the last word while ``tau_valid`` is low, and is 0
+       from E4 of a core reset until the first word after it.
    * - ``tau_last``
      - out
      - 1

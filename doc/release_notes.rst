@@ -1,9 +1,180 @@
-===============================
-Plover-PFTAU release notes, 1.0
-===============================
+==========================
+Plover-PFTAU release notes
+==========================
 
-Release
-=======
+Release 1.1
+===========
+
+Release 1.1 delivers ``pftau`` with one new field in the tau word: the number
+of charged candidates in each seed's signal cone. It is made as a functional
+ECO on release 1.0's routed layout, so everything that release 1.0 delivered
+stands unless this section says otherwise.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Version
+     - 1.1
+   * - Commit
+     - 3977aaa
+   * - Block
+     - ``pftau``, ``CLUSTERS`` 20, five 64x64 register-file macros
+   * - Die, pins, macros, supply
+     - as release 1.0; the LEF is equal to release 1.0's
+   * - Release run
+     - run 009, a clean checkout of 3977aaa, SIGNOFF PASS with the release
+       bars for release 1.0 and for the ECO
+
+What changed and why
+--------------------
+
+``tau_data[55:53]`` carries the number of charged candidates whose squared
+distance to the seed is at or below the seed's radius, the seed itself
+included, saturated at 7. A word without a seed stays all zeros, and bits
+[63:56] stay zero. The tau identification after the sorter tells one-prong
+from three-prong decays by this count, and without it would have to rebuild
+the count from the tracks. No port, register, latency or region rate changes:
+the latency stays ``78 + C`` and a region still takes its candidates plus
+eight cycles. Release 1.0 sends zeros in these bits.
+
+The RTL change is small and local to the cone unit. The cone pipeline tags
+each slot read as charged when its slot number is below ``TRACKS``, and each
+lane counts the charged candidates inside its signal window on the clock of
+its sums. The change is kept as patches in ``eco/``, and release 1.0's RTL and
+testbench are unchanged, so that ``make`` still rebuilds release 1.0's
+database. The ECO carries the patched RTL's new cones into that database by
+script: 172 cells are added, and no cell of release 1.0 moves, is removed or
+changes size. Plover-PFTAU ECO plan gives the details, and the design review
+lists what the review of that plan found (R19 to R23).
+
+Measured results
+----------------
+
+Run 009 built commit 3977aaa from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt release 1.0 and signed it off, made the
+ECO, and signed the ECO off on its own configuration, which names release
+1.0's routed layout as its frozen start. Both ended in SIGNOFF PASS with the
+release bars, and the project's own checks passed on both layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - 1.0
+     - Run
+   * - Setup slack, ``func``, SS
+     - 0 ps or more at 941 ps
+     - +34.5 ps
+     - +34.5
+     - 009
+   * - Hold slack, both modes, FF
+     - 0 ps or more
+     - +6.7 ps
+     - +7.8
+     - 009
+   * - Latency, last input word to last tau word
+     - 108 cycles at 20 clusters
+     - 98 cycles
+     - 98
+     - 009
+   * - Idle standard-cell power
+     - 15% of full load
+     - 8.2% (0.600 of 7.307 mW, TT)
+     - 8.3%
+     - 009
+   * - Partial-load standard-cell power
+     - 45% of full load
+     - 43.4% (3.174 mW, TT)
+     - 43.4%
+     - 009
+   * - Flops behind clock gates
+     - 90% or more
+     - 99.0% (7,197 of 7,267)
+     - 99.0%
+     - 009
+   * - SLVT cells
+     - 32% or less
+     - 5.4% (2,051 of 38,016)
+     - 5.4%
+     - 009
+   * - Static IR drop
+     - 3% per rail
+     - 1.06% (7.4 mV) on ``VDD``
+     - 1.06%
+     - 009
+   * - ECO cells added, moved
+     - 204 at most, none moved
+     - 172 added, none moved, removed or resized
+     - 
+     - 009
+   * - Mutants caught
+     - 85% of all, 70% in control logic
+     - 97% (29 of 30), 95% (19 of 20)
+     - 93%, 95%
+     - 009
+   * - RTL coverage
+     - 90% of lines and of branches
+     - 100% of lines, 96.3% of branches
+     - same
+     - 009
+   * - Scan shift through every chain
+     - every chain shifts
+     - pass, 16 chains, 7,267 flops
+     - pass
+     - 009
+   * - Four-state reset check, both reset orders
+     - no control output unknown after reset
+     - pass
+     - pass
+     - 009
+
+The hold slack lost 1.1 ps on a scan link into lane 0, whose clock gate now
+also drives the small leaf buffer of the count flops. Full load rose by 0.7%
+with the count logic. The scan chains now hold 481 and 482 flops, so a scan
+load takes two more cycles.
+
+What stays open
+---------------
+
+* The three tie cells of the tau SRAM's write pins 53 to 55 stay without a
+  load, because the ECO removes no cell of release 1.0.
+* Thirteen of the new flops join scan chains more than 40 um away, at the
+  chains' heads, through long scan wires with buffers.
+* The sign-off's mutant draw put one mutant into the count logic. The count's
+  own faults were tried on hand-made RTL copies, each caught by the bench.
+  Another draw of the mutant check (seed 2) caught 25 of 30, below the bar,
+  with all its survivors in release 1.0's logic.
+* Every item that release 1.0 leaves open below stays open.
+
+Views
+-----
+
+The views of release 1.1 are built by ``make eco-views`` under
+``build/pftau_eco/views`` and read back as release 1.0's are. The LEF equals
+release 1.0's, which now blocks each layer that the block uses over the whole
+die. Release 1.0's LEF of run 007 differs from the one that ``make views``
+writes now in its obstructions only, which were shapes on M1 to M7 and are now
+whole-layer blockages. In both releases ``tau_data[55:53]`` leave output flops,
+so the Liberty views have clock-to-output arcs for them.
+
+MANIFEST_1_1
+
+Rebuilding release 1.0
+----------------------
+
+``make final`` rebuilds release 1.0's layout from ``rtl/`` as before, and
+``signoff run signoff/pftau.toml`` signs it off. ``make views`` writes its
+views. The checksums of its views below are run 007's, except that of the LEF,
+as said above.
+
+Release 1.0
+===========
+
+Delivery
+--------
 
 Release 1.0 delivers ``pftau``, the particle-flow tau finder of one phi sector
 of a Level-1 correlator trigger, as one flat hard block for ASAP7.
@@ -24,7 +195,7 @@ of a Level-1 correlator trigger, as one flat hard block for ASAP7.
        bars
 
 Design
-======
+------
 
 For every region the block takes up to 24 tracks and up to 20 calorimeter
 clusters on two 64-bit valid/ready streams. It links each track to its nearest
@@ -42,7 +213,7 @@ interface, and the port budgets, clock insertion, reset order, pins, supply
 and power figures for the parent in Plover-PFTAU integration.
 
 Measured results
-================
+----------------
 
 Run 007 built commit 56bf5b6 from a clean checkout with ``make signoff``,
 asking the sign-off for its release bars, under which nothing may stand open.
@@ -120,7 +291,7 @@ read back with ``make views-check``. The figures below are from that run.
      - 007
 
 Changes since run 005
-=====================
+---------------------
 
 * The core performs no register access while the register port is in reset.
   It takes ``cfg_rst_n`` through a three-stage synchronizer of its own on
@@ -141,7 +312,7 @@ Changes since run 005
   of 13,280 um2.
 
 Open and estimated
-==================
+------------------
 
 * The five macros are the kit's ``fakeregfile_64x64``, whose Liberty is a
   typical view only. Sign-off derates it by 10% at every corner, so every
@@ -160,7 +331,7 @@ Open and estimated
   parent, are listed in Plover-PFTAU integration, section Limitations.
 
 Views
-=====
+-----
 
 Run 007 built the views with ``make views`` from its final layout and read
 each back with ``make views-check``: the LEF's size, pins and M9 supply pins

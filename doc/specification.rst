@@ -857,6 +857,9 @@ other bit.
    * - ``sparse``
      - Regions of one or two tracks with every cluster among full ones, and
        regions without tracks or clusters back to back, some with null words.
+       In release 1.1 it also sends 20 regions of an odd track count, one for
+       each cluster lane, whose unpaired last track is the seed and sits on
+       that lane's cluster.
    * - ``core_reset``
      - A core reset in mid-traffic with clusters a region ahead, a read raised
        during the reset, short resets at nine points of an access, resets
@@ -886,7 +889,11 @@ Every run also checks the latency bound, six consecutive tau words with
 ``tau_last`` on the sixth, the edges of ready, valid and acknowledge around
 each reset, the register handshake edges of Plover-PFTAU interface (section
 Register port) for every access that no reset disturbs, and that ``cfg_rdata``
-holds while ``cfg_ack`` is high. The RTL carries four assertions, armed once a
+holds while ``cfg_ack`` is high. The release 1.1 testbench also checks in
+every run that ``tau_data`` holds between words and is 0 after a core reset
+until the first word, and that ``cfg_rdata`` changes only at a read's
+acknowledge and is 0 after a port reset until the next read's acknowledge. The
+RTL carries four assertions, armed once a
 reset has acted: no SRAM address is read and written in one cycle, no
 candidate bank takes a charged and a neutral write in one cycle, a start comes
 only for a complete input bank, and each cone lane's seed copy holds from its
@@ -896,7 +903,7 @@ package, where the latency is 90 and 94 cycles against bounds of 92 and 100,
 and a region takes 44 and 48 cycles, its candidates plus eight. The release
 1.1 testbench passes all twelve runs on the release 1.1 RTL, and
 ``make eco-sizes`` gives the same latency and region figures at 12 and 16
-clusters.
+clusters (run 008).
 
 The sign-off's mutant check caught 28 of 30 drawn mutants and 19 of 20 in
 control logic in run 006. The survivors change nothing at the ports or at the
@@ -908,11 +915,21 @@ Clock tree and scan). A tau-memory read in the first reset cycle, which survived
 earlier runs, is now caught by the macro model's check of the reset rule in
 Memories.
 
-On release 1.1 the same check caught 29 of 30 and 19 of 20. Its draw put one
+On release 1.1 the same check caught 29 of 30 and 19 of 20 (run 008). Its draw put one
 mutant into the count logic (a slot tag inverted in the cone pipeline), which
 the testbench caught. The ``add_valid && add_last`` condition was proved
 equivalent this time, and the two survivors are the read word and the region
-gate above.
+gate above. Another draw of the check (``--seed 2``) caught only 25 of 30 on
+the first release 1.1 testbench, with seven survivors in release 1.0's logic.
+Three of them are now caught: an unpaired track that links to the cluster of
+its lane (``sparse``), ``tau_data`` not cleared in reset and the read-word
+gates of the register port held in reset (the two checks above). That draw now
+catches 28 of 30 and 18 of 20, and the sign-off's own draw still 29 of 30 and
+19 of 20. The four left change nothing at the ports or macro pins: the enable
+of the link's staging entry 23 inverted, which reloads the same track, the
+seed unit's region gate held open, the redundant ``add_valid`` term above, and
+the reset term of the register access, which shows only in the read word of a
+read that a core reset cuts, which Plover-PFTAU interface leaves unspecified.
 
 Measured results
 ================
@@ -920,7 +937,8 @@ Measured results
 The testbench prints ``FIGURE`` lines, which the sign-off goals read:
 ``latency_cycles`` and ``clusters`` from ``workload``, and ``region_cycles``
 and ``region_candidates`` from ``saturated``. Figures come from the records
-in ``runs/``.
+in ``runs/``. The table gives the figures of run 004, when the RTL froze;
+the release notes give those of each release.
 
 .. list-table::
    :header-rows: 1

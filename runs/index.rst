@@ -98,7 +98,18 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,184
      - Run 007: release 1.0 from a clean checkout
+   * - 008
+     - 20
+     - release 1.1 ECO sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,206
+     - Run 008: the release 1.1 ECO, signed off and recorded
 
-``signoff.csv`` beside this table holds the main figures of run 006, written by
-the sign-off command's ``--record``. Run 005's record check compared against
+``signoff.csv`` beside this table holds the main figures of run 006 for
+``pftau`` and of run 008 for ``pftau_eco``, written by the sign-off command's
+``--record``. Run 005's record check compared against
 run 004's figures, and later runs compare against run 006's.
