@@ -36,14 +36,14 @@ and the slot's present bit reaches the lanes three cycles later as
 more bit to that pipeline, on the cone's region clock and with the same
 synchronous reset as its neighbours:
 
-=================== ======================================= =============
-Register            Next value                              Reset
-=================== ======================================= =============
-``read_charged``    ``reading & (read_slot < TRACKS)``      0
-``cast_charged``    ``read_charged``                        0
+==================== ====================================== =====
+Register             Next value                             Reset
+==================== ====================================== =====
+``read_charged``     ``reading & (read_slot < TRACKS)``     0
+``cast_charged``     ``read_charged``                       0
 ``distance_charged`` ``cast_charged``                       0
-``add_charged``     ``distance_charged``                    0
-=================== ======================================= =============
+``add_charged``      ``distance_charged``                   0
+==================== ====================================== =====
 
 ``add_charged`` is high in the cycle in which the lanes see a charged slot,
 present or not. It is always used together with ``add_present``.
@@ -102,8 +102,9 @@ check holds the chains of one clock within one flop of each other, so each
 core chain takes as many new flops as it lacks: one or two, to 481 and 482. A
 chain near the cone lanes takes its new flop just ahead of its flop nearest to
 the new one. A chain more than 40 um away takes it at its head, after the
-scan input's delay cells, so that the long wires belong to the scan input and
-to the new flop, never to a functional net of release 1.0. No new flop goes at
+scan input's delay cells and a new buffer beside the old head, so that the
+long wires belong to the scan input and to the new flop, never to a
+functional net of release 1.0. No new flop goes at
 the end of a chain, so the ``scan_out`` paths and the rule that no chain ends
 on a synchronizer's first stage stay as they are, and the ``cfg_clk`` chain is
 untouched.

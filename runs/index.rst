@@ -108,6 +108,16 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,206
      - Run 008: the release 1.1 ECO, signed off and recorded
+   * - 009
+     - 20
+     - release sign-off of 1.0 and 1.1, SIGNOFF PASS for both
+     - +34.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,206
+     - Run 009: release 1.1 from a clean checkout
 
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau`` and of run 008 for ``pftau_eco``, written by the sign-off command's
