@@ -544,7 +544,7 @@ These are the known limits of the block as delivered, each with its reason.
      - The ECO removes no cell of release 1.0, and the tau SRAM's write pins
        53 to 55 left their tie cells for the count.
      - None at the ports. They add a little leakage.
-   * - In release 1.1, 13 of the new scan flops sit up to 130 um from the
+   * - In release 1.1, 13 of the new scan flops sit up to 135 um from the
        chains they join.
      - Each chain took as many of the 25 new flops as it lacked, so that the
        chains stay within one flop of each other.
