@@ -20,7 +20,8 @@ RELEASE_RTL := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcar
 RTL := $(RELEASE_RTL)
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# The release's constraints; the 1.2 GHz grade's own files (constraints/$(TOP)_1200_*) stay apart
+SDC_FILES := $(filter-out constraints/$(TOP)_1200_%,$(sort $(wildcard constraints/*.sdc)))
 
 # Slow-corner libraries, one file a cell group and threshold voltage. The SLVT share is held
 # to 32% of the cells, so SLVT joins only by choice (make synth VTS="RVT LVT SLVT").
@@ -79,7 +80,9 @@ synth: $(SYNTH_NETLIST)
 export DESIGN := $(TOP)
 export BUILD_DIR := $(BUILD)
 export PLATFORM_DIR LIB_DIR SDC_FUNC SDC_SHIFT
-FLOW_COMMON = $(wildcard flow/setup.tcl flow/settings.tcl) $(SDC_FILES)
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON = $(wildcard flow/setup.tcl flow/settings.tcl) $(FLOW_SETTINGS) $(SDC_FILES)
 
 define stage
 $(BUILD)/$(2).stamp: FORCE $(3)
@@ -398,3 +401,110 @@ eco-sizes: eco-src
 	tests/sizes/run_sizes.py --design eco/design.json --clusters $(SIZES_CLUSTERS) \
 	  --macro-model $(ECO_TB)/fakeregfile_64x64.sv --cell-model $(SIZES_CELL_MODEL) --out $(ECO_BUILD)/sizes
 endif
+
+# Release 1.2: the 1.2 GHz grade of release 1.1
+# Release 1.1's function (rtl/ with the patches in eco/) laid out anew from synthesis at 833 ps on
+# release 1.1's floorplan, with its own constraints (constraints/$(TOP)_1200_*.sdc), layout settings
+# (flow/settings_1200.tcl read after flow/settings.tcl), build folder and sign-off configuration,
+# whose start is release 1.1's routed layout.
+GRADE := 1200
+GRADE_BUILD := build/$(TOP)_$(GRADE)
+ifeq ($(BUILD),build/$(TOP))
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RELEASE_RTL))
+GRADE_TB := $(GRADE_SRC)/tb
+GRADE_DESIGN := grade/design.json
+GRADE_CONFIG := signoff/$(TOP)_$(GRADE).toml
+GRADE_SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+GRADE_SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
+GRADE_SDC_FILES := $(sort $(wildcard constraints/$(TOP)_$(GRADE)_*.sdc)) constraints/$(TOP)_ports.sdc
+GRADE_SETTINGS := flow/settings_$(GRADE).tcl
+GRADE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+# Synthesis may take every threshold voltage; the SLVT share is checked on the layout
+GRADE_VTS := RVT LVT SLVT
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" VTS="$(GRADE_VTS)" SDC_FUNC=$(GRADE_SDC_FUNC) \
+  SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_FILES="$(GRADE_SDC_FILES)" FLOW_SETTINGS=$(GRADE_SETTINGS) \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) POWER_PERIOD_NS=$(GRADE_PERIOD_NS)
+GRADE_OLD := -o $(GRADE_BUILD)/6_final.odb -o $(GRADE_BUILD)/6_final.def
+GRADE_POWER_BENCH = $(GRADE_TB)/fakeregfile_64x64.sv $(GRADE_SRC)/rtl/$(TOP)_pkg.sv model/$(TOP)_model.sv \
+  $(GRADE_TB)/$(TOP)_tb.sv $(GRADE_TB)/$(TOP)_power_tb.sv
+
+.PHONY: grade-src grade-synth grade grade-equiv grade-classes grade-classes-before grade-checks grade-views grade-lef-check
+.PHONY: grade-picture grade-early grade-ci signoff-grade
+
+# Release 1.1's sources: rtl/ and tb/ with the patches of eco/, copied into the grade's folder
+$(GRADE_BUILD)/src.stamp: FORCE
+	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
+
+$(GRADE_SRC)/applied: $(GRADE_BUILD)/src.stamp
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+grade-src: $(GRADE_SRC)/applied
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+# The layout, synthesis to GDS
+grade: grade-src
+	$(GRADE_MAKE) final
+
+grade-equiv: grade
+	$(GRADE_MAKE) equiv EQUIV_NETLIST=$(GRADE_BUILD)/6_final.v
+
+# Setup endpoints by the classes of the grade's plan, with the sign-off's parasitics: the grade's
+# layout, and release 1.1's layout under the grade's constraints
+grade-classes: grade
+	FLOW_CORNERS="view SS" CLASS_SPEF=build/signoff/$(TOP)_$(GRADE)/parasitics/SS.spef \
+	  CLASS_REPORT=$(GRADE_BUILD)/reports/path_classes.rpt $(GRADE_MAKE) $(GRADE_OLD) path-classes
+
+grade-classes-before: eco
+	FLOW_CORNERS="view SS" CLASS_SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef \
+	  CLASS_REPORT=$(GRADE_BUILD)/reports/path_classes_release_1_1.rpt \
+	  $(MAKE) BUILD=$(ECO_BUILD) SDC_FUNC=$(GRADE_SDC_FUNC) $(ECO_OLD) path-classes
+
+# Own checks on the grade's layout: the worst paths through the known risks and by class, power
+# from the patched power bench at the grade's clock, gating, threshold voltages, scan shift and the
+# four-state check
+grade-checks: grade
+	$(GRADE_MAKE) $(GRADE_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_$(GRADE)/parasitics/SS.spef
+	$(MAKE) grade-classes
+	POWER_SDC=$(GRADE_SDC_FUNC) $(GRADE_MAKE) $(GRADE_OLD) power-checks POWER_STAGE=6_final \
+	  POWER_SPEF=$(GRADE_BUILD)/6_final.slow.spef POWER_BENCH="$(GRADE_POWER_BENCH)"
+	$(GRADE_MAKE) $(GRADE_OLD) dft DFT_NETLIST=$(GRADE_BUILD)/6_final.v DFT_MACRO_MODEL=$(GRADE_TB)/fakeregfile_64x64.sv
+
+grade-picture: grade
+	$(GRADE_MAKE) $(GRADE_OLD) picture PICTURE_FILE=doc/images/pftau_1200_layout.png
+
+# Hand-off views, read back as release 1.1's, with the LEF equal to release 1.1's
+grade-views: grade
+	$(GRADE_MAKE) $(GRADE_OLD) views
+	$(GRADE_MAKE) views-check
+	$(GRADE_MAKE) manifest
+	$(MAKE) grade-lef-check
+
+grade-lef-check:
+	checks/same_lef.py $(ECO_BUILD)/views/$(TOP).lef $(GRADE_BUILD)/views/$(TOP).lef
+
+# Sign-off; its start is release 1.1's routed layout
+signoff-grade: grade eco
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) grade-equiv grade-checks
+
+# CI: the grade's synthesis, and its constraints on the placed layout, whose scan chains are
+# stitched so that the scan ports' exceptions match paths
+grade-early: grade-src
+	$(GRADE_MAKE) place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/3_place.def --out build/signoff/grade_early
+
+grade-ci: grade-early
+endif
+
+# Worst paths by class on a routed layout (see grade-classes)
+.PHONY: path-classes
+path-classes: $(BUILD)/6_final.odb
+	$(PNR) flow/path_classes.tcl > $(BUILD)/path_classes.log 2>&1 || { tail -20 $(BUILD)/path_classes.log >&2; exit 1; }
+	sed -n '/^sort_key/,/^total/p' $(BUILD)/path_classes.log

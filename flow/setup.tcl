@@ -9,6 +9,7 @@
 #   NETLIST       synthesized netlist [$BUILD_DIR/synth.v]
 #   SDC_FUNC      functional constraints [constraints/pftau_func.sdc]
 #   THREADS       thread count, pinned so that runs repeat [8]
+#   FLOW_SETTINGS settings files read after flow/settings.tcl, such as a grade's own [none]
 
 proc flow_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -33,6 +34,12 @@ set sdc_file [flow_env SDC_FUNC constraints/pftau_func.sdc]
 set threads [flow_env THREADS 8]
 
 source [file join [file dirname [info script]] settings.tcl]
+foreach settings_file [flow_env FLOW_SETTINGS ""] {
+  if {![file readable $settings_file]} {
+    flow_fail "settings $settings_file are missing"
+  }
+  source $settings_file
+}
 
 set_thread_count $threads
 file mkdir $build_dir
