@@ -14,7 +14,12 @@ more charged candidates in a cone, a neutral candidate in a cone, a word
 without a seed, regions back to back, a core reset in mid-region and
 ``CLUSTERS`` at 12 and 16 through the plan and the patched RTL, in simulation
 on copies of the bench and model. None of those cases showed a fault; the
-findings are about scan, clocks, cells and documents.
+findings are about scan, clocks, cells and documents. R24 to R31 are from the
+review of the 1.2 GHz grade's closing plan, which recomputed its budgets
+(SLVT share, leakage in the power ratios, hold at FF, static drop,
+utilization, on-chip variation on the clock tree) from the plan, the
+requirements, the specification, the grade's limits, the run records and the
+kit's Liberty, without running a tool.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -328,3 +333,80 @@ from 12 to 20 against the fixed schedule by reading.
      - ``seeds`` in the release 1.1 bench, with regions built for counts of
        1, 2, 3, 7 and 24 tracks in a cone and lanes without a seed
      - passes on the patched RTL (bench, all runs)
+   * - R24
+     - The plan's output-port row (``tau_valid`` -4.6 ps at 833 ps) does not
+       follow from run 007's +98.5 ps for the same port and the 54 ps that
+       the budget and period take away, and the plan called the 416 ps
+       budget the block's own.
+     - moderate
+     - The class script read the constraints before the clocks were
+       propagated, so the port budgets counted from a register picked
+       with ideal clocks. It now reads them again after extraction
+       (``tau_valid`` +2.2 ps). It still times ports against one
+       register's early arrival, about 41 ps below the sign-off's measure
+       at 941 ps (+56.2 against +97.2 ps), which the plan states. The plan
+       gives the block's share of the tau cycle as 387 ps.
+     - sign-off output setup item of the grade
+     - fixed in the plan; passes (run 010)
+   * - R25
+     - The fallback swap to SLVT after routing says nothing about hold. A
+       swap of three RVT or six LVT stages shared by the key select speeds
+       the ``s3_key`` to ``key_q`` hold path (+8.1 ps in release 1.0) to
+       zero at FF.
+     - moderate
+     - The swap stage times hold at FF after the swap and repairs what it
+       breaks with delay cells.
+     - sign-off hold at FF
+     - fixed in the plan; no swap was needed (run 010)
+   * - R26
+     - The plan gave 27 ps of on-chip variation on the tree. Undoing the
+       derates, the launch branch is 26 ps later than the capture branch
+       and only about 2 ps is derate, so faster tree buffers would save
+       under a picosecond.
+     - moderate
+     - The second attempt became a tighter skew bound on the lane gates'
+       branches; faster tree buffers were dropped from the plan.
+     - none (the first attempt met the clock)
+     - fixed in the plan
+   * - R27
+     - Faster tree buffers would move the registers' mean clock arrival,
+       from which the parent feeds ``clk``, by about 40 ps at SS and 20 ps
+       at FF, more than the 8 ps hold uncertainty at the tau sorter.
+     - moderate
+     - The tree keeps release 1.1's builder settings, and the grade's mean
+       arrival at SS and FF is measured and published beside release
+       1.1's.
+     - sign-off clocks figures; integration notes
+     - fixed in the plan; published (run 010)
+   * - R28
+     - The power bench must run at the grade's clock, or the grade's power
+       figures come out 13% low (7.31 against about 8.25 mW at full load).
+     - moderate
+     - The grade's power checks take the period from the grade's design
+       file (833 ps), and the power check fails when the constraints'
+       period differs from the activity's.
+     - own power check on the grade's layout
+     - passes (run 010)
+   * - R29
+     - The plan called the SLVT cells' leakage a fraction of release 1.1's
+       32 uW. The 3,346 SLVT cells of the grade's netlist add 14 to 62 uW.
+     - minor
+     - The plan gives the figures and the margin of partial load in
+       leakage (about 240 uW); both ratios still hold.
+     - own power check on the grade's layout
+     - passes (run 010)
+   * - R30
+     - The plan did not republish the figures a parent uses: the parent's
+       share of the drop (13.6 mV plus the grade's 8.5 mV would exceed
+       21 mV), the clock arrivals, the power and the chain lengths.
+     - minor
+     - The integration notes give the grade's figures.
+     - integration notes
+     - fixed (run 010)
+   * - R31
+     - The trial and the two syntheses that chose the threshold-voltage
+       set had no run record.
+     - minor
+     - Run 010 records them.
+     - run record
+     - fixed
