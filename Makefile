@@ -35,7 +35,7 @@ ALL_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildca
 
 
 .PHONY: picture views risk-paths
-.PHONY: all synth floorplan place cts route final equiv checks early bench ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final equiv checks early bench ci ci-parts signoff clean FORCE
 all: synth
 
 # Content stamps
@@ -268,9 +268,15 @@ sizes:
 	  --cell-model $(SIZES_CELL_MODEL) --out $(BUILD)/sizes $(if $(SIZES_REPLACE),--replace $(SIZES_REPLACE))
 
 # CI: the bench and its runs at the other sizes, the flow through global placement, equivalence
-# of the placed netlist, the floorplan and scan checks with their bad inputs, and the early
-# constraint run
-ci: bench sizes equiv checks checks-test dft early eco-ci
+# of the placed netlist, the floorplan and scan checks with their bad inputs, the early
+# constraint run, release 1.1's patched bench and the grade's synthesis and constraints. The
+# parts run three at a time to stay within CI's time.
+CI_JOBS := 3
+
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-parts
+
+ci-parts: bench sizes equiv checks checks-test dft early eco-ci grade-ci
 
 # Worst paths through the known risks, with the sign-off's slow-corner parasitics
 RISK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
@@ -288,6 +294,7 @@ signoff: final
 	$(MAKE) power-checks POWER_STAGE=6_final POWER_SPEF=$(BUILD)/6_final.slow.spef
 	$(MAKE) dft DFT_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
 
 clean:
 	rm -rf $(BUILD)
@@ -466,12 +473,12 @@ grade-classes-before: eco
 	  CLASS_REPORT=$(GRADE_BUILD)/reports/path_classes_release_1_1.rpt \
 	  $(MAKE) BUILD=$(ECO_BUILD) SDC_FUNC=$(GRADE_SDC_FUNC) $(ECO_OLD) path-classes
 
-# Own checks on the grade's layout: the worst paths through the known risks and by class, power
-# from the patched power bench at the grade's clock, gating, threshold voltages, scan shift and the
-# four-state check
+# Own checks on the grade's layout: the worst paths through the known risks and by class (with
+# release 1.1's beside them), power from the patched power bench at the grade's clock, gating,
+# threshold voltages, scan shift and the four-state check
 grade-checks: grade
 	$(GRADE_MAKE) $(GRADE_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_$(GRADE)/parasitics/SS.spef
-	$(MAKE) grade-classes
+	$(MAKE) grade-classes grade-classes-before
 	POWER_SDC=$(GRADE_SDC_FUNC) $(GRADE_MAKE) $(GRADE_OLD) power-checks POWER_STAGE=6_final \
 	  POWER_SPEF=$(GRADE_BUILD)/6_final.slow.spef POWER_BENCH="$(GRADE_POWER_BENCH)"
 	$(GRADE_MAKE) $(GRADE_OLD) dft DFT_NETLIST=$(GRADE_BUILD)/6_final.v DFT_MACRO_MODEL=$(GRADE_TB)/fakeregfile_64x64.sv

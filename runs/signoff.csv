@@ -18,6 +18,25 @@ pftau,setup_slack_ns,0.034543
 pftau,synth_cells,32873
 pftau,timed_endpoints,30150
 pftau,wire_length_um,216156
+pftau_1200,bench_clusters,20
+pftau_1200,bench_latency_cycles,98
+pftau_1200,bench_region_candidates,44
+pftau_1200,bench_region_cycles,52
+pftau_1200,cell_area_um2,6149.77
+pftau_1200,core_area_um2,12756.7
+pftau_1200,die_area_um2,13279.9
+pftau_1200,excepted_endpoints,1631
+pftau_1200,exceptions,18
+pftau_1200,hold_slack_ns,0.005945
+pftau_1200,latency_at_16_clusters_cycles,90
+pftau_1200,max_delays_ns,16.233
+pftau_1200,period_ns,0.833
+pftau_1200,power_mw,31.3133
+pftau_1200,region_overhead_cycles,8
+pftau_1200,setup_slack_ns,0.032035
+pftau_1200,synth_cells,33797
+pftau_1200,timed_endpoints,30256
+pftau_1200,wire_length_um,222349
 pftau_eco,bench_clusters,20
 pftau_eco,bench_latency_cycles,98
 pftau_eco,bench_region_candidates,44
