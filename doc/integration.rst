@@ -31,6 +31,68 @@ bars, SIGNOFF PASS, with the project's own checks passing in the same
 command. Run 009 is the release run of version 1.1, which did the same for
 both releases.
 
+Release 1.2, the 1.2 GHz grade
+==============================
+
+Release 1.2 runs release 1.1's function with ``clk`` at 833 ps. Its outline,
+pins, pin order, macro places, supply straps and LEF are release 1.1's, so a
+parent that placed release 1.1 places the grade without a change to its
+floorplan. Its placement, clock trees and scan chains are its own, and the
+figures below replace release 1.1's for a parent that takes the grade. The
+grade's are from run 010 and release 1.1's from run 009. The grade is not signed off: one run of the locked testbench
+misses its own case at 833 ps (release notes, Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 at 833 ps
+     - Release 1.1 at 941 ps
+   * - Stream inputs and readies, external delay and block's share
+     - 332 ps, 471 ps
+     - 375 ps, 536 ps
+   * - Tau outputs, external delay and block's share
+     - 416 ps, 387 ps
+     - 470 ps, 441 ps
+   * - ``clk`` mean arrival at SS, TT, FF
+     - 284.6, 202.1, 157.3 ps
+     - 290.7, 206.6, 160.8 ps
+   * - ``clk`` port registers off the mean, at most, SS, TT, FF
+     - 9.0, 5.9, 9.3 ps
+     - 15.3, 4.9, 7.0 ps
+   * - ``cfg_clk`` mean arrival at SS, TT, FF
+     - 96.7, 69.0, 53.9 ps
+     - 107.3, 75.1, 57.9 ps
+   * - Full, partial and idle standard-cell power (TT)
+     - 8.846, 3.913, 0.820 mW
+     - 7.307, 3.174, 0.600 mW
+   * - Register files, each, for the drop
+     - 2.3 mW
+     - 2 mW
+   * - Whole block at TT, full load, sign-off's power check
+     - 31.3 mW
+     - 27.4 mW
+   * - Static drop, ``VDD`` and ``VSS``
+     - 1.20% (8.4 mV), 1.15% (8.05 mV)
+     - 1.06% (7.4 mV), 1.02% (7.1 mV)
+   * - Parent's share of the 3% drop, ``VDD`` and ``VSS``
+     - 1.80% (12.6 mV), 1.85% (12.95 mV)
+     - 1.94% (13.6 mV), 1.98% (13.9 mV)
+   * - Scan chains on ``clk``, on ``cfg_clk``
+     - 13 of 481 and 2 of 482 flops, 50
+     - 481 and 482, 50
+   * - Minimum ``clk`` period in the SS Liberty view
+     - 806.3 ps
+     - 913.6 ps
+
+A parent balanced for release 1.1 feeds ``clk`` 6.1 ps too early for the
+grade at SS and 3.5 ps at FF. That gives up as much of the tau sorter's and
+the regionizer's hold margin at their port registers against the 8 ps hold
+uncertainty, so the parent should balance to the grade's arrivals. The scan
+patterns of release 1.1 do not apply to the grade, whose chains are stitched
+anew.
+
 Clocks
 ======
 

@@ -31,7 +31,7 @@ Ports
      - 1
      - 
      - north
-     - Core clock, 941 ps.
+     - Core clock, 941 ps (833 ps in the 1.2 GHz grade).
    * - ``cfg_clk``
      - in
      - 1
@@ -346,7 +346,8 @@ changes. With ``clk`` running at 941 ps and both domains out of reset:
 * The core performs the access at the third or fourth rising ``clk`` edge
   after A0, depending on the phase of the two clocks. A write is in force from
   that edge, and a read returns the register values just before it. At
-  941 ps the access is therefore done within 3.8 ns of A0, before edge A0 + 1.
+  941 ps the access is therefore done within 3.8 ns of A0, and at 833 ps
+  within 3.4 ns, before edge A0 + 1.
 * ``cfg_ack`` rises just after edge A0 + 3. For a read, ``cfg_rdata`` takes
   the read data at the same edge.
 * With B0 the first ``cfg_clk`` edge at which the port samples ``cfg_req`` low

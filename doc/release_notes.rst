@@ -2,6 +2,223 @@
 Plover-PFTAU release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz grade of release 1.1: the same function, ports,
+pins, pin order, outline, macros and cycle counts, with ``clk`` at 833 ps at
+SS, 0.63 V, 100 C. It is a layout of its own from synthesis to GDS on release
+1.1's floorplan, and a parent that placed release 1.1 takes its views without
+a change to its floorplan. **It is not signed off**: one run of the locked
+testbench misses its own stimulus case at 833 ps, as below, so the grade's
+sign-off ends in SIGNOFF OPEN and cannot take the release bars.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Version
+     - 1.2 (1.2 GHz grade of 1.1)
+   * - Block
+     - ``pftau``, ``CLUSTERS`` 20, five 64x64 register-file macros
+   * - Die, pins, macros, supply
+     - as release 1.1; the LEF is equal to release 1.1's
+   * - Function
+     - release 1.1's RTL (``rtl/`` with ``eco/rtl.patch``), unchanged
+   * - Sign-off run
+     - run 010, SIGNOFF FAIL on the ``cfg_reset`` run and the checks it
+       stops, every other check passing; OPEN with the rows of
+       ``tb/pending``
+
+What changed and why
+--------------------
+
+The grade's constraints are release 1.1's with the period at 833 ps, the
+stream budgets at 332 and 416 ps (the same share of the cycle as 375 and
+470 ps of 941) and the one-period bounds at 833 ps (Plover-PFTAU
+specification, 1.2 GHz grade). At 833 ps release 1.1's layout failed 1,301
+endpoints by up to 73.9 ps, all in adder datapaths that synthesis had built as
+carry chains at 941 ps, where the clock left it time to trade for area. The
+grade is synthesized against its own constraints with SLVT cells offered
+beside RVT and LVT: its adders get carry networks where the time is short, and
+the netlist grows by 0.9% in area and 1.6% in cells. Placement, clock tree,
+scan stitching, repair and routing take release 1.1's settings unchanged. No
+RTL changed. The grade's closing plan gives the classes of failing paths, their
+causes and the fixes, and the design review lists what the review of the plan
+found (R24 to R31).
+
+Measured results
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - 1.1
+     - Run
+   * - Setup slack, ``func``, SS
+     - 0 ps or more at 833 ps
+     - +32.0 ps
+     - +34.5 at 941
+     - 010
+   * - Hold slack, both modes, FF
+     - 0 ps or more
+     - +5.9 ps
+     - +6.7
+     - 010
+   * - Idle standard-cell power
+     - 15% of full load
+     - 9.3% (0.820 of 8.846 mW, TT)
+     - 8.2%
+     - 010
+   * - Partial-load standard-cell power
+     - 45% of full load
+     - 44.2% (3.913 mW, TT)
+     - 43.4%
+     - 010
+   * - Flops behind clock gates
+     - 90% or more
+     - 99.0% (7,197 of 7,267)
+     - 99.0%
+     - 010
+   * - SLVT cells
+     - 32% or less
+     - 13.5% (5,266 of 38,979)
+     - 5.4%
+     - 010
+   * - Static IR drop
+     - 3% per rail
+     - 1.20% (8.4 mV)
+     - 1.06%
+     - 010
+   * - Latency and region rate
+     - as release 1.1
+     - 98 cycles, 52 a region of 44 candidates
+     - same
+     - 010
+   * - Scan shift through every chain
+     - every chain shifts
+     - pass, 16 chains, 7,267 flops
+     - pass
+     - 010
+   * - Four-state reset check, both reset orders
+     - no control output unknown after reset
+     - pass
+     - pass
+     - 010
+   * - Testbench, coverage, mutants
+     - every run passes; 90%; 85% and 70%
+     - 11 of 12 runs pass; coverage and mutants not measured
+     - pass; 100%, 96.3%; 97%, 95%
+     - 010
+
+The grade's full-load power is 21% above release 1.1's: 13% from the clock,
+the rest from the larger netlist and the SLVT cells' leakage, which also
+takes partial load to 0.77 points under its limit.
+
+What stays open
+---------------
+
+* The locked testbench clocks ``cfg_clk`` at 10 ns, which is 12.005 periods of
+  833 ps. The ``cfg_reset`` run's register-port resets then fall at nearly one
+  ``clk`` phase, and the run never reaches its case of ``cfg_rst_n`` low and
+  ``rst_n`` high at one ``clk`` edge. The same run passes at 800, 850 and
+  941 ps on the same RTL. The run, its gate-level runs and the coverage and
+  mutant checks that need every run to pass stay listed in ``tb/pending``;
+  coverage and mutants of this RTL and testbench were measured at 941 ps
+  only (release 1.1, run 009). A testbench whose ``cfg_clk`` period or reset
+  timing does not lock to the core clock would close the item.
+* Partial load keeps 0.77 points to its limit.
+* Hold keeps 5.9 ps at FF, on a scan link in the link unit.
+* Every item that release 1.1 leaves open stands, except the ECO's unloaded
+  tie cells and long scan wires, which the grade's own layout does not have.
+
+Views
+-----
+
+``make grade-views`` builds the views of the grade under
+``build/pftau_1200/views`` and reads them back as release 1.1's. The LEF is
+equal to release 1.1's. The Liberty carries the grade's faster arcs: at SS
+its minimum ``clk`` period is 806.3 ps, against 913.6 ps in release 1.1's. The
+manifest of run 010's views:
+
+.. Generated by checks/view_manifest.py from the views folder. Do not edit.
+
+The table lists every hand-off view with its size and SHA-256 digest. It is generated by
+``checks/view_manifest.py`` (``make manifest``) from the views that ``make views`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 66
+
+   * - file
+     - content
+     - bytes
+     - SHA-256
+   * - ``6_final.fast.spef``
+     - parasitics, fast corner
+     - 37153836
+     - ``fa8a7b76b25c5dbc36fbb74d93f8dfd52bc1810af0744edc69c4a9ffb3bc3a1c``
+   * - ``6_final.gds``
+     - layout
+     - 60482080
+     - ``ab4df932833ef6a2b42e474ad573bf59a76a6ee7104ac387ae3377d9b7bf5902``
+   * - ``6_final.slow.spef``
+     - parasitics, slow corner
+     - 37153836
+     - ``fa8a7b76b25c5dbc36fbb74d93f8dfd52bc1810af0744edc69c4a9ffb3bc3a1c``
+   * - ``6_final.v``
+     - netlist
+     - 4944893
+     - ``525bb50f465107d0145bdb3ee4fb5e08651793765e30b81c43d14cb8f59e6f2b``
+   * - ``pftau.lef``
+     - abstract
+     - 43776
+     - ``75ff7b0865e21d09618672813dde2a429ff57bc76a40212bd1aaeafed8881368``
+   * - ``pftau_1200_common.sdc``
+     - constraints
+     - 3293
+     - ``91c4cd088cc4dbd1cddb0558e3b504cce6d8ad0daa8d378f47e1578f68bc116b``
+   * - ``pftau_1200_func.sdc``
+     - constraints
+     - 2154
+     - ``ef9df85a4856434ee7577849ad3a051be268b246eddf6f9ca96d0f3f543982f9``
+   * - ``pftau_1200_shift.sdc``
+     - constraints
+     - 1999
+     - ``3a2a5bb607e0889d81d8f10ec485ce76dfc418ecc1a87a3483b095ace69c1495``
+   * - ``pftau_FF.lib``
+     - timing model, FF corner
+     - 584033
+     - ``24c655cddc2db3ba0673d0ea0b99bd85de606a0781c5825ccb1c1a6588f96544``
+   * - ``pftau_SS.lib``
+     - timing model, SS corner
+     - 593222
+     - ``126d42e9871384c5b4804f71e28021b077703ad041b223b1e270d0fd129328a9``
+   * - ``pftau_TT.lib``
+     - timing model, TT corner
+     - 584617
+     - ``5b7f265587bf1a59f336df1e985accb2bfa1dc68687cfa6e2b48cdaa0a9142f0``
+   * - ``pftau_pins.csv``
+     - pin order
+     - 9864
+     - ``b4d719939262fd811fc90d508d3a4ca3ade35ed9a833f7ba6eeb5f518ddefe4f``
+   * - ``pftau_ports.sdc``
+     - constraints
+     - 571
+     - ``004b461f260fd7e29716a39e46909ca3273e8ba438c32bb925768be32295c326``
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Releases 1.0 and 1.1 are built and signed off as before: ``make final`` and
+``signoff run signoff/pftau.toml`` for release 1.0, ``make eco`` and
+``signoff run signoff/pftau_eco.toml`` for release 1.1, and ``make signoff``
+does both before the grade. In run 010 release 1.0's final netlist had run
+007's checksum and release 1.1's run 009's.
+
 Release 1.1
 ===========
 

@@ -654,6 +654,38 @@ The request-word bound ends at registers and clock-gate enables, because in
 cell delays get a 10% derate, twice the OCV, since their view is typical only.
 Slew is held to 250 ps, below the library's 320 ps, and fanout to 32.
 
+1.2 GHz grade
+-------------
+
+Release 1.2 is a faster grade of release 1.1 with ``clk`` at 833 ps
+(1.2 GHz) at the same SS corner. Its function, ports, register port, scan
+shift, uncertainties and cycle counts are release 1.1's. The stream budgets
+keep their share of the cycle, and the exceptions that are bounded by one core
+period take the grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface or exception
+     - Release 1.1 at 941 ps
+     - Grade at 833 ps
+   * - ``trk_*``, ``clu_*`` inputs and ``trk_ready``, ``clu_ready``
+     - 375 ps, 536 ps inside
+     - 332 ps, 833 - 332 - 30 = 471 ps inside
+   * - ``tau_*`` outputs
+     - 470 ps, 441 ps inside
+     - 416 ps, 833 - 416 - 30 = 387 ps inside
+   * - Resets, ``req_level``, ``done_level`` and scan ports in ``func``
+     - 941 ps, no hold
+     - 833 ps, no hold
+   * - Request words
+     - 1400 ps, no hold
+     - 1400 ps, no hold (two core cycles are 1666 ps)
+
+The register files are taken at 2.3 mW each in the grade, their 2 mW at
+1.0625 GHz scaled to 1.2 GHz. The grade's constraints are
+``constraints/pftau_1200_*.sdc``.
+
 Resets
 ======
 

@@ -118,8 +118,19 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,206
      - Run 009: release 1.1 from a clean checkout
+   * - 010
+     - 20
+     - 1.2 GHz grade at 833 ps, sign-off FAIL on the locked bench's
+       ``cfg_reset`` run only
+     - +32.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,320
+     - Run 010: the 1.2 GHz grade from synthesis to sign-off
 
 ``signoff.csv`` beside this table holds the main figures of run 006 for
-``pftau`` and of run 008 for ``pftau_eco``, written by the sign-off command's
-``--record``. Run 005's record check compared against
+``pftau``, of run 008 for ``pftau_eco`` and of run 010 for ``pftau_1200``,
+written by the sign-off command's ``--record``. Run 005's record check compared against
 run 004's figures, and later runs compare against run 006's.
