@@ -88,6 +88,12 @@ signoff/pftau_1200.toml --only lock,bench`` ended with the bench OPEN and the
 lock passing. Coverage and mutants of the grade were therefore not measured;
 those of the same RTL and testbench at 941 ps are run 009's.
 
+As a probe outside the project, a scratch copy of the testbench with
+``cfg_clk`` at 10.1 ns instead of 10 ns ran all twelve runs at 833 ps in the
+simulator, on the grade's RTL, and every one passed, ``cfg_reset`` included;
+the locked copy failed ``cfg_reset`` there as in the sign-off. The locked
+testbench is unchanged, and the probe is no sign-off.
+
 Figures
 -------
 
