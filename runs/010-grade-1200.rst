@@ -43,7 +43,11 @@ and +6.1 ps hold routed, by the flow's own extraction, with no overflow and
 no router violation. ``make grade`` then built the grade in
 ``build/pftau_1200`` from the same inputs: its final DEF and netlist equal the
 trial's apart from the folder names. The grade's floorplan holds 52.9% at the
-frozen outline with scan flops, against release 1.1's 52.6%.
+frozen outline with scan flops, against release 1.1's 52.6%. The final
+stage's ECO on the routed database found nothing to mend and rerouted no net::
+
+   ECO: limits missed 0, setup missed 0, hold missed 0
+   ECO: 0 nets routed again
 
 Sign-off
 --------
