@@ -304,6 +304,8 @@ clean:
 # the patched RTL, carries the changed cones into the routed database and signs off on its own
 # configuration, which names release 1.0's layout as its start.
 ECO_BUILD := build/$(TOP)_eco
+GRADE := 1200
+GRADE_BUILD := build/$(TOP)_$(GRADE)
 ifeq ($(BUILD),build/$(TOP))
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -314,14 +316,15 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
 .PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-paths eco-checks eco-views eco-lef-check eco-lef-check-test eco-picture signoff-eco
 
-$(ECO_BUILD)/src.stamp: FORCE
+# rtl/ and tb/ with the patches, copied into the src/ folder of the ECO's and the grade's builds
+$(ECO_BUILD)/src.stamp $(GRADE_BUILD)/src.stamp: FORCE
 	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
 
-$(ECO_SRC)/applied: $(ECO_BUILD)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+%/src/applied: %/src.stamp
+	rm -rf $*/src
+	mkdir -p $*/src
+	cp -r rtl tb $*/src/
+	for patch in $(ECO_PATCHES); do patch -d $*/src -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
 
 eco-src: $(ECO_SRC)/applied
@@ -414,8 +417,6 @@ endif
 # release 1.1's floorplan, with its own constraints (constraints/$(TOP)_1200_*.sdc), layout settings
 # (flow/settings_1200.tcl read after flow/settings.tcl), build folder and sign-off configuration,
 # whose start is release 1.1's routed layout.
-GRADE := 1200
-GRADE_BUILD := build/$(TOP)_$(GRADE)
 ifeq ($(BUILD),build/$(TOP))
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RELEASE_RTL))
@@ -439,17 +440,7 @@ GRADE_POWER_BENCH = $(GRADE_TB)/fakeregfile_64x64.sv $(GRADE_SRC)/rtl/$(TOP)_pkg
 .PHONY: grade-src grade-synth grade grade-equiv grade-classes grade-classes-before grade-checks grade-views grade-lef-check
 .PHONY: grade-picture grade-early grade-ci signoff-grade
 
-# Release 1.1's sources: rtl/ and tb/ with the patches of eco/, copied into the grade's folder
-$(GRADE_BUILD)/src.stamp: FORCE
-	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
-
-$(GRADE_SRC)/applied: $(GRADE_BUILD)/src.stamp
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
-
+# Release 1.1's sources, as for the ECO
 grade-src: $(GRADE_SRC)/applied
 
 grade-synth: grade-src
