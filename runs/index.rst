@@ -129,6 +129,17 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,320
      - Run 010: the 1.2 GHz grade from synthesis to sign-off
+   * - 011
+     - 20
+     - release sign-off of 1.0, 1.1 and the grade; PASS for 1.0 and 1.1,
+       the grade FAIL on the four items of ``tb/pending`` only
+     - +32.0 (grade)
+     - 0
+     - +5.9 (grade)
+     - 0
+     - 0
+     - 7,320 (grade)
+     - Run 011: releases 1.0, 1.1 and the 1.2 GHz grade from a clean checkout
 
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco`` and of run 010 for ``pftau_1200``,
