@@ -49,15 +49,11 @@ bank to distance      88        199      -73.4   ``u_link.g_bank[3].phi_q`` -> `
 cone add              56        153      -69.4   ``u_cone.add_present`` -> ``g_lane[5].signal``
 seed finder          283      2,137      -66.8   ``u_seed.cut_phi[1]`` -> ``u_seed.remaining[1]``
 other                107     10,497      -63.9   ``u_link.config_win_hi`` -> ``u_link.hi_lower[15]``
-track pair into      242        377      -61.6   ``u_link.pair_eta[1]`` -> ``g_stage1[17].eta_q``
-distance
+pair to distance     242        377      -61.6   ``u_link.pair_eta[1]`` -> ``g_stage1[17].eta_q``
 candidate read        13         68      -48.1   ``u_cone.cast_phi[0]`` -> ``g_lane[0].phi_offset``
-into cone lanes
 accumulator           33        560      -35.6   ``u_link.s4_pt[0]`` -> ``g_accumulator[2].sum_q``
-merge
 output ports           0        101       +2.2   ``u_core_rst_sync.stage[2]`` -> ``tau_valid``
-clock-gate             0        252      +23.9   ``u_link.clu_count`` -> ``g_stage2[4].u_gate`` enable
-enables
+gate enables           0        252      +23.9   ``u_link.clu_count`` -> ``g_stage2[4].u_gate`` enable
 input ports            0        131      +47.7   ``trk_valid`` -> ``u_trk_buf.write_bank``
 ================ ========= ========== ========== ===================================================
 

@@ -197,17 +197,14 @@ Class          release    grade      worst path of the grade
                1.1        
 ============== ========== ========== ===================================================
 sort key       -73.9 ps   +35.8 ps   ``g_stage1[7].phi_q`` -> ``g_stage2[7].key_q``
-bank into      -73.4 ps   +32.0 ps   ``g_bank[1].phi_q`` -> ``g_stage1[1].phi_q``
-distance
+bank to dist.  -73.4 ps   +32.0 ps   ``g_bank[1].phi_q`` -> ``g_stage1[1].phi_q``
 cone add       -69.4 ps   +100.5 ps  ``add_present`` -> ``g_lane[1].signal``
 seed finder    -66.8 ps   +33.5 ps   ``cut_eta[8]`` -> ``remaining[8]``
 other          -63.9 ps   +40.2 ps   ``g_lane[5].phi_offset`` -> ``g_lane[5].in_iso``
-track pair     -61.6 ps   +33.1 ps   ``pair_eta[0]`` -> ``g_stage1[10].eta_q``
-into distance
+pair to dist.  -61.6 ps   +33.1 ps   ``pair_eta[0]`` -> ``g_stage1[10].eta_q``
 candidate read -48.1 ps   +86.3 ps   ``cast_phi[0]`` -> ``g_lane[1].phi_offset``
 accumulator    -35.6 ps   +68.5 ps   ``s4_valid`` -> ``g_accumulator[3].sum_q``
-clock-gate     +23.9 ps   +56.4 ps   ``clu_data[63]`` -> ``u_clu_buf.u_port_gate`` enable
-enables
+gate enables   +23.9 ps   +56.4 ps   ``clu_data[63]`` -> ``u_clu_buf.u_port_gate`` enable
 input ports    +47.7 ps   +95.8 ps   ``trk_valid`` -> ``u_trk_buf.ready_reg``
 output ports   +2.2 ps    +104.9 ps  ``u_core_rst_sync.stage[2]`` -> ``tau_last``
 ============== ========== ========== ===================================================

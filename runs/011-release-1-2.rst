@@ -79,8 +79,7 @@ release 1.1: sign-off                            29
 release 1.1: own checks                          3
 grade: synthesis, layout, GDS                    3
 grade: sign-off                                  28
-grade: own checks (run after, as the sign-off    4
-failed)
+grade: own checks, in a command of their own     4
 views of all three, read back                    6
 total                                            103
 ================================================ ==========
