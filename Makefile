@@ -316,15 +316,20 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
 .PHONY: eco-src eco-synth eco eco-bench eco-ci eco-sizes eco-equiv eco-paths eco-checks eco-views eco-lef-check eco-lef-check-test eco-picture signoff-eco
 
-# rtl/ and tb/ with the patches, copied into the src/ folder of the ECO's and the grade's builds
+# rtl/ and tb/ with the patches, copied into the src/ folder of the ECO's and the grade's builds.
+# The grade's bench takes grade/tb.patch after release 1.1's patches.
+GRADE_PATCHES := $(ECO_PATCHES) grade/tb.patch
+$(ECO_BUILD)/src.stamp $(ECO_BUILD)/src/applied: SRC_PATCHES = $(ECO_PATCHES)
+$(GRADE_BUILD)/src.stamp $(GRADE_BUILD)/src/applied: SRC_PATCHES = $(GRADE_PATCHES)
+
 $(ECO_BUILD)/src.stamp $(GRADE_BUILD)/src.stamp: FORCE
-	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(ECO_PATCHES),src)
+	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/*) $(SRC_PATCHES),src)
 
 %/src/applied: %/src.stamp
 	rm -rf $*/src
 	mkdir -p $*/src
 	cp -r rtl tb $*/src/
-	for patch in $(ECO_PATCHES); do patch -d $*/src -p1 --no-backup-if-mismatch < $$patch; done
+	for patch in $(SRC_PATCHES); do patch -d $*/src -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
 
 eco-src: $(ECO_SRC)/applied
