@@ -503,7 +503,35 @@ grade-early: grade-src
 	$(GRADE_MAKE) place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/3_place.def --out build/signoff/grade_early
 
-grade-ci: grade-early
+# The grade's bench (release 1.1's with grade/tb.patch) and its runs through the sign-off
+grade-bench: grade-src
+	signoff run $(GRADE_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/grade_bench
+
+# The cfg_reset run of the grade's bench at core periods from 700 to 1000 ps, among them the
+# periods nearest 10 ns / 13, 10 ns / 12 and 10 ns / 11 that the bench's clock can make (769, 833
+# and 909 ps), and every run at 833 and 941 ps
+GRADE_SWEEP_PERIODS := 0.700 0.725 0.750 0.7692 0.775 0.800 0.825 0.833 0.8333 0.850 0.875 0.900 \
+  0.9091 0.925 0.941 0.950 0.975 1.000
+GRADE_SWEEP = tests/cfg_phase/run_sweep.py --design $(GRADE_DESIGN) --macro-model $(GRADE_TB)/fakeregfile_64x64.sv \
+  --cell-model $(SIZES_CELL_MODEL)
+
+.PHONY: grade-bench grade-sweep grade-sweep-test
+grade-sweep: grade-src
+	$(GRADE_SWEEP) --tests cfg_reset --periods $(GRADE_SWEEP_PERIODS) --out $(GRADE_BUILD)/sweep/cfg_reset
+	$(GRADE_SWEEP) --tests all --periods 0.833 0.941 --out $(GRADE_BUILD)/sweep/all
+
+# The sweep must fail on release 1.1's bench (without grade/tb.patch) at 833 ps, on its reach check
+grade-sweep-test: grade-src eco-src
+	@mkdir -p $(GRADE_BUILD)/sweep
+	if $(GRADE_SWEEP) --bench $(ECO_TB)/$(TOP)_tb.sv --tests cfg_reset --periods 0.833 \
+	  --out $(GRADE_BUILD)/sweep/release_1_1_bench > $(GRADE_BUILD)/sweep/release_1_1_bench.log 2>&1; then \
+	  echo "grade-sweep-test FAIL: the sweep passed release 1.1's bench at 833 ps"; exit 1; fi
+	grep -q "no case sampled cfg_rst_n low and rst_n high at the same clk edge first" $(GRADE_BUILD)/sweep/release_1_1_bench/cfg_reset_0.8330.log \
+	  || { echo "grade-sweep-test FAIL: release 1.1's bench failed at 833 ps, but not on its reach check"; exit 1; }
+	@echo "grade-sweep-test PASS: release 1.1's bench fails its cfg_reset reach check at 833 ps, as expected"
+
+grade-ci: grade-early grade-sweep grade-sweep-test
+	$(MAKE) grade-bench BENCH_CHECKS=lock,design,bench,coverage
 endif
 
 # Worst paths by class on a routed layout (see grade-classes)
