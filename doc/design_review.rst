@@ -19,7 +19,8 @@ review of the 1.2 GHz grade's closing plan, which recomputed its budgets
 (SLVT share, leakage in the power ratios, hold at FF, static drop,
 utilization, on-chip variation on the clock tree) from the plan, the
 requirements, the specification, the grade's limits, the run records and the
-kit's Liberty, without running a tool.
+kit's Liberty, without running a tool. R32 is a fault of the testbench that
+the grade's sign-off found (run 010).
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -410,3 +411,26 @@ from 12 to 20 against the fixed schedule by reading.
      - Run 010 records them.
      - run record
      - fixed
+   * - R32
+     - The testbench clocks ``cfg_clk`` at a fixed 10 ns. At 833 ps that is
+       12.005 ``clk`` periods, so the falling edges at which the
+       ``cfg_reset`` run's four zero-delay tries pull ``cfg_rst_n`` low
+       drift by 4 ps a cycle against ``clk``; all four fell while ``clk``
+       was low, and the run failed its own reach check "no case sampled
+       cfg_rst_n low and rst_n high at the same clk edge first" (run 010).
+       Whether the case is reached depends on the ratio of the two clock
+       periods. At 941 ps it is reached by that ratio alone, and the
+       benches of releases 1.0 and 1.1 rely on nothing else.
+     - moderate
+     - ``grade/tb.patch``, applied to the grade's copy of the bench after
+       release 1.1's patch, stretches one low phase of ``cfg_clk`` by less
+       than one ``clk`` period before each zero-delay try, so that the edge
+       at which ``cfg_rst_n`` falls lands at 1/8, 3/8, 5/8 and 7/8 of the
+       ``clk`` period after a rising edge. Every case and check of the bench
+       is unchanged. ``tb/`` and ``eco/`` stay as they are, so releases
+       1.0 and 1.1 keep their benches.
+     - ``cfg_reset`` in the grade's bench; ``make grade-sweep`` (the run at
+       18 core periods from 700 to 1000 ps, and every run at 833 and
+       941 ps); ``make grade-sweep-test`` (release 1.1's bench fails at
+       833 ps)
+     - fixed for the grade; passes (bench, all runs, run 012)

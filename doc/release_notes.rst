@@ -370,6 +370,13 @@ What stays open
   bar, with all its survivors in release 1.0's logic. The release 1.1
   testbench now catches 28 of 30 and 18 of 20 there; the four left change
   nothing at the ports (Plover-PFTAU specification, Verification).
+* The testbench of releases 1.0 and 1.1 clocks ``cfg_clk`` at a fixed 10 ns,
+  and its ``cfg_reset`` run reaches its case of ``cfg_rst_n`` low and
+  ``rst_n`` high at one ``clk`` edge only because of the ratio of the two
+  clock periods, which at 941 ps puts some of its tries in the high phase of
+  ``clk``. At 833 ps the same run misses the case (Plover-PFTAU design
+  review, R32). Release 1.2's copy of the bench places the tries across the
+  ``clk`` period; the benches of releases 1.0 and 1.1 stay as released.
 * Every item that release 1.0 leaves open below stays open.
 
 Views

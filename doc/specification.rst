@@ -963,6 +963,25 @@ seed unit's region gate held open, the redundant ``add_valid`` term above, and
 the reset term of the register access, which shows only in the read word of a
 read that a core reset cuts, which Plover-PFTAU interface leaves unspecified.
 
+The 1.2 GHz grade runs release 1.1's testbench with one change of its own, in
+``grade/tb.patch``. The testbench clocks ``cfg_clk`` at a fixed 10 ns, and
+whether the ``cfg_reset`` run's zero-delay tries pull ``cfg_rst_n`` low while
+``clk`` is high depended on the ratio of the two periods: at 833 ps, 12.005
+core periods to one ``cfg_clk`` period, all four tries fell while ``clk`` was
+low and the run failed its reach check (Plover-PFTAU design review, R32). The
+grade's copy stretches one low phase of ``cfg_clk``, by less than one core
+period, before each zero-delay try, so that the falling edge at which
+``cfg_rst_n`` falls lands at 1/8, 3/8, 5/8 and 7/8 of the core period after a
+rising edge of ``clk``; every other ``cfg_clk`` cycle stays at 10 ns, and every
+case and check is unchanged. ``make grade-sweep`` runs ``cfg_reset`` at 18
+core periods from 700 to 1000 ps, among them 769, 833 and 909 ps, the nearest
+that the testbench's whole-picosecond clock makes to 10 ns divided by 13, 12
+and 11, and all twelve runs at 833 and 941 ps; two of the four tries reach the
+case at every period. On the grade's RTL at 833 ps the sign-off's coverage is
+100% of lines and 95.97% of branches, and its mutant check catches 29 of 30
+and 19 of 20 in control logic, with release 1.1's two survivors, the read word
+and the cone's region gate (run 012).
+
 Measured results
 ================
 
