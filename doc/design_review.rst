@@ -20,7 +20,8 @@ review of the 1.2 GHz grade's closing plan, which recomputed its budgets
 utilization, on-chip variation on the clock tree) from the plan, the
 requirements, the specification, the grade's limits, the run records and the
 kit's Liberty, without running a tool. R32 is a fault of the testbench that
-the grade's sign-off found (run 010).
+the grade's sign-off found (run 010), and R33 a gap in its coverage that a
+probe of the grade's release run found (run 012).
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -434,3 +435,19 @@ from 12 to 20 against the fixed schedule by reading.
        941 ps); ``make grade-sweep-test`` (release 1.1's bench fails at
        833 ps)
      - fixed for the grade; passes (bench, all runs, run 012)
+   * - R33
+     - The grade's testbench covers one branch fewer at 833 ps than release
+       1.1's at 941 ps: the clamp of a cluster's lower link bound to its
+       limit in the link unit (``load_lo``). A probe counted the cycles with
+       the bound above its limit in every run of both benches on the grade's
+       RTL: only the ``operands`` run reaches it, at 941 ps only, with
+       either bench (run 012). No run sets a link window and a cluster
+       energy that pass the limit on purpose; the case came from the timing
+       of a configuration write against the regions.
+     - minor
+     - None yet. A run that writes a lower window factor above one and sends
+       a cluster whose scaled energy passes the limit would reach it at any
+       core period. The grade's patch may not add it, since it changes only
+       the clock generation and the ``cfg_reset`` tries.
+     - branch coverage still 95.97%, over its 90% bar (run 012)
+     - open

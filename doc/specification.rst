@@ -978,7 +978,8 @@ core periods from 700 to 1000 ps, among them 769, 833 and 909 ps, the nearest
 that the testbench's whole-picosecond clock makes to 10 ns divided by 13, 12
 and 11, and all twelve runs at 833 and 941 ps; two of the four tries reach the
 case at every period. On the grade's RTL at 833 ps the sign-off's coverage is
-100% of lines and 95.97% of branches, and its mutant check catches 29 of 30
+100% of lines and 95.97% of branches, one branch fewer than release 1.1's at
+941 ps (Plover-PFTAU design review, R33), and its mutant check catches 29 of 30
 and 19 of 20 in control logic, with release 1.1's two survivors, the read word
 and the cone's region gate (run 012).
 

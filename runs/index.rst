@@ -140,6 +140,18 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 0
      - 7,320 (grade)
      - Run 011: releases 1.0, 1.1 and the 1.2 GHz grade from a clean checkout
+   * - 012
+     - 20
+     - release sign-off of 1.0, 1.1 and the grade with its own bench
+       change; SIGNOFF PASS for all three
+     - +32.0 (grade)
+     - 0
+     - +5.9 (grade)
+     - 0
+     - 0
+     - 7,320 (grade)
+     - Run 012: release 1.2 signed off, with the grade's bench placing its
+       reset tries across the clock period
 
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco`` and of run 010 for ``pftau_1200``,
