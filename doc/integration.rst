@@ -39,8 +39,10 @@ pins, pin order, macro places, supply straps and LEF are release 1.1's, so a
 parent that placed release 1.1 places the grade without a change to its
 floorplan. Its placement, clock trees and scan chains are its own, and the
 figures below replace release 1.1's for a parent that takes the grade. The
-grade's are from run 010 and release 1.1's from run 009. The grade is not signed off: one run of the locked testbench
-misses its own case at 833 ps (release notes, Release 1.2).
+grade's are from run 010 and release 1.1's from run 009. The grade is signed
+off: run 012 rebuilt it from a clean checkout with run 010's layout and
+figures, and it ended in SIGNOFF PASS with the release bars (release notes,
+Release 1.2).
 
 .. list-table::
    :header-rows: 1

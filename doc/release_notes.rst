@@ -9,9 +9,10 @@ Release 1.2 is the 1.2 GHz grade of release 1.1: the same function, ports,
 pins, pin order, outline, macros and cycle counts, with ``clk`` at 833 ps at
 SS, 0.63 V, 100 C. It is a layout of its own from synthesis to GDS on release
 1.1's floorplan, and a parent that placed release 1.1 takes its views without
-a change to its floorplan. **It is not signed off**: one run of the locked
-testbench misses its own stimulus case at 833 ps, as below, so the grade's
-sign-off ends in SIGNOFF OPEN and cannot take the release bars.
+a change to its floorplan. **It is signed off**: run 012 built commit 69f8c7c
+from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``, and the
+grade ended in SIGNOFF PASS with the release bars, beside releases 1.0 and
+1.1, with the project's own checks passing in the same command.
 
 .. list-table::
    :widths: 30 70
@@ -24,12 +25,15 @@ sign-off ends in SIGNOFF OPEN and cannot take the release bars.
      - as release 1.1; the LEF is equal to release 1.1's
    * - Function
      - release 1.1's RTL (``rtl/`` with ``eco/rtl.patch``), unchanged
+   * - Testbench
+     - release 1.1's (``tb/`` with ``eco/tb.patch``) with ``grade/tb.patch``,
+       which places the ``cfg_reset`` run's zero-delay tries across the
+       ``clk`` period
    * - Sign-off runs
-     - run 010, SIGNOFF FAIL on the ``cfg_reset`` run and the checks it
-       stops, every other check passing; OPEN with the rows of
-       ``tb/pending``. Run 011, a clean checkout of a83e645 with the
-       release bars: the same four items fail, everything else passes, and
-       releases 1.0 and 1.1 pass
+     - run 012, a clean checkout of 69f8c7c with the release bars: SIGNOFF
+       PASS for the grade and for releases 1.0 and 1.1. Before it, run 010
+       and run 011 passed every check of the grade but the ``cfg_reset`` run
+       of release 1.1's testbench and the checks that it stops
 
 What changed and why
 --------------------
@@ -47,6 +51,14 @@ scan stitching, repair and routing take release 1.1's settings unchanged. No
 RTL changed. The grade's closing plan gives the classes of failing paths, their
 causes and the fixes, and the design review lists what the review of the plan
 found (R24 to R31).
+
+The grade's testbench is release 1.1's with one patch of its own,
+``grade/tb.patch``. Before each of the ``cfg_reset`` run's four zero-delay
+tries it stretches one low phase of the 10 ns ``cfg_clk`` by less than one
+core period, so that the edge at which ``cfg_rst_n`` falls lands at 1/8, 3/8,
+5/8 and 7/8 of the core period after a rising edge of ``clk``. No ``cfg_clk``
+cycle is shorter than 10 ns, and no case or check of the bench changed. With
+release 1.1's bench the run missed its own case at 833 ps (R32).
 
 Measured results
 ----------------
@@ -110,11 +122,21 @@ Measured results
      - pass
      - pass
      - 010
-   * - Testbench, coverage, mutants
-     - every run passes; 90%; 85% and 70%
-     - 11 of 12 runs pass; coverage and mutants not measured
-     - pass; 100%, 96.3%; 97%, 95%
-     - 010
+   * - Testbench and gate-level runs
+     - every run passes
+     - 12 of 12, and on both netlists
+     - same
+     - 012
+   * - RTL coverage, lines and branches
+     - 90% each
+     - 100%, 95.97% (286 of 298)
+     - 100%, 96.3%
+     - 012
+   * - Mutants caught, all and in control logic
+     - 85% of 30, 70% of 20
+     - 96.7% (29 of 30), 95% (19 of 20)
+     - same
+     - 012
 
 The grade's full-load power is 21% above release 1.1's: 13% from the clock,
 the rest from the larger netlist and the SLVT cells' leakage, which also
@@ -123,17 +145,26 @@ takes partial load to 0.77 points under its limit.
 What stays open
 ---------------
 
-* The locked testbench clocks ``cfg_clk`` at 10 ns, which is 12.005 periods of
-  833 ps. The ``cfg_reset`` run's register-port resets then fall at nearly one
-  ``clk`` phase, and the run never reaches its case of ``cfg_rst_n`` low and
-  ``rst_n`` high at one ``clk`` edge. The same run passes at 800, 850 and
-  941 ps on the same RTL. The run, its gate-level runs and the coverage and
-  mutant checks that need every run to pass stay listed in ``tb/pending``;
-  coverage and mutants of this RTL and testbench were measured at 941 ps
-  only (release 1.1, run 009). A testbench whose ``cfg_clk`` period or reset
-  timing does not lock to the core clock would close the item.
+* The testbench of releases 1.0 and 1.1 clocks ``cfg_clk`` at a fixed 10 ns,
+  and its ``cfg_reset`` run reaches its case of ``cfg_rst_n`` low and
+  ``rst_n`` high at one ``clk`` edge by the ratio of the two clock periods
+  alone. At 941 ps that ratio puts some of the tries in the high phase of
+  ``clk``; at 833 ps, 12.005 core periods to a ``cfg_clk`` period, it put
+  none there, and the run failed (runs 010 and 011; Plover-PFTAU design
+  review, R32). The grade's copy of the bench places its tries at 1/8, 3/8,
+  5/8 and 7/8 of the core period, and ``make grade-sweep`` shows the case
+  reached at 18 core periods from 700 to 1000 ps (run 012). The released
+  benches of 1.0 and 1.1 stay as they are.
+* At 833 ps the grade's bench misses one branch that release 1.1's reaches at
+  941 ps, the clamp of a cluster's lower link bound to its limit, which the
+  ``operands`` run reaches at 941 ps only, by the timing of a configuration
+  write (Plover-PFTAU design review, R33). Branch coverage stays 95.97%.
+* The two surviving mutants are release 1.1's, and the specification gives
+  the reason why no port shows them (Verification).
 * Partial load keeps 0.77 points to its limit.
 * Hold keeps 5.9 ps at FF, on a scan link in the link unit.
+* The macros' timing, power and drop are estimates, from their typical-only
+  view and a 2.3 mW allowance a macro.
 * Every item that release 1.1 leaves open stands, except the ECO's unloaded
   tie cells and long scan wires, which the grade's own layout does not have.
 
@@ -144,8 +175,8 @@ Views
 ``build/pftau_1200/views`` and reads them back as release 1.1's. The LEF is
 equal to release 1.1's. The Liberty carries the grade's faster arcs: at SS
 its minimum ``clk`` period is 806.3 ps, against 913.6 ps in release 1.1's. The
-manifest of run 010's views; run 011's are the same but for the GDS, which
-differs in its date stamps:
+manifest of run 010's views; those of runs 011 and 012 are the same but for
+the GDS, which differs in its date stamps:
 
 .. Generated by checks/view_manifest.py from the views folder. Do not edit.
 
@@ -219,9 +250,9 @@ Rebuilding releases 1.0 and 1.1
 Releases 1.0 and 1.1 are built and signed off as before: ``make final`` and
 ``signoff run signoff/pftau.toml`` for release 1.0, ``make eco`` and
 ``signoff run signoff/pftau_eco.toml`` for release 1.1, and ``make signoff``
-does both before the grade. In runs 010 and 011 release 1.0's final netlist
-had run 007's checksum and release 1.1's run 009's, and in run 011 both passed
-the release bars again.
+does both before the grade. In runs 010, 011 and 012 release 1.0's final
+netlist had run 007's checksum and release 1.1's run 009's, and in runs 011
+and 012 both passed the release bars again, each with its own testbench.
 
 Release 1.1
 ===========
