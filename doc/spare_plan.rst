@@ -266,3 +266,160 @@ What stays open
   through the spare delay cell of its cluster.
 * The router reroutes nets beside the changed ones when it needs their tracks,
   so a metal-only change may touch more wires than its own.
+
+Release 1.4: the spare flops behind spare clock gates
+=====================================================
+
+Release 1.3's fifty spare flops are free-running sinks of ``clk`` spread over
+the die. Against release 1.1 (run 014's figures) release 1.3 adds 0.34 mW of
+full-load, 0.26 mW of partial-load and 0.26 mW of idle standard-cell power
+(clock power 2.726 against 2.496 mW), so partial load stands at 44.87%, 0.13
+points under its 45% bar, and idle at 11.25% of full load. Any fix that adds
+activity could then fail the partial-load bar. Release 1.4 puts the spare
+flops behind spare clock gates (clock-gating cells, as distinct from the spare
+logic gates of the mix) that are closed in functional mode, so that opening
+one for a fix is a metal-only change. Function, clocks, constraints, pins,
+outline, limits, the mix of release 1.3 and its spread rule stay as they are.
+The decisions below were made from release 1.3's records and from the probes
+of run 015 on release 1.3's routed database.
+
+What a closed gate does to timing and scan (probes)
+---------------------------------------------------
+
+A spare clock gate was added to release 1.3's routed database, its ``CLK`` on
+the root net of ``clk``, its ``ENA`` on a cluster's tie-low, its ``SE`` on
+the scan enable, with the spare flops moved onto its output:
+
+* The flow's timer, with ``scan_en`` at 0, propagates no clock through a gate
+  whose enable is on a tie-low: the flops behind it are unclocked registers,
+  which the flow's constraint stop would end the layout on. With the enable on
+  a tie-high, or with ``scan_en`` free or at 1, the flops are clocked and
+  their paths timed. So the flow's stop exempts a register whose clock comes
+  from a gate whose enable is on a tie-low, and nothing else, and a gate that
+  is opened by a tie-high is timed by the flow (the ECO stage relies on this).
+* The sign-off's timer, in an early run and in a whole run of ``clocks`` and
+  ``constrained``, with all fifty spare flops at the tails of the chains behind
+  one closed gate: ``clocks`` passed, and ``constrained`` failed in both
+  modes on the fifteen scan outputs of the core chains ("15 endpoints are
+  unconstrained: scan_out[10] ..." in ``func`` and in ``shift``, and "15
+  outputs have no set_output_delay" in ``func``). With one spare flop gated in
+  the middle of its chain, the next spare flop's scan input failed in the same
+  way. In functional mode this is true of the layout: a register that no
+  clock reaches launches no timed path, so whatever follows it in a chain is
+  untimed. In shift mode the sign-off's timer does not pass the clock through
+  a gate whose ``SE`` is held at 1 while its enable is on a tie-low, although
+  the gate is open; that is the timer's, but the functional finding alone
+  rules the design out. With the enable on a tie-high (an opened gate) the
+  same run passed ``constrained``.
+
+So a spare flop behind a closed gate cannot be a link of a scan chain, and
+release 1.4's spare flops leave the chains. This departs from release 1.3,
+whose spare flops shift, and from the first plan for this release, which
+kept them shifting.
+
+* The chains are release 1.1's again, with their ports and order: sixteen
+  chains, fifteen of 481 or 482 flops on ``clk`` and one of 50 on
+  ``cfg_clk``, within one flop of each other, and the scan outputs driven as
+  in release 1.1. ``scan_out*`` therefore leaves the frozen check's
+  ``except``.
+* Each spare flop has ``D``, ``SI`` and ``SE`` on its cluster's tie-low and
+  ``QN`` open. It has no timed path while its gate is closed, and none that a
+  skew or hold margin depends on.
+* The project's scan check requires every scan flop to be on a chain. It now
+  takes a list of cells that may stay off the chains, the spare flops by name,
+  each only with ``SI`` and ``SE`` on a tie-low; any other scan flop off a
+  chain still fails. The check therefore does not pass unchanged; it gains
+  this one option, with a bad case in CI.
+* A fix that takes a spare flop gets a non-scan register unless the same
+  change also stitches it into a chain, which is metal-only but lengthens that
+  chain by one and changes its patterns (release 1.3's fix also changed them).
+
+The spare clock gates
+---------------------
+
+* Cell: ``ICGx1_ASAP7_75t_R``, the cell of the functional gates
+  (``pftau_clock_gate``), so that the tree builder, the gating share, the
+  power check and the scan models treat the spare gates as they treat those.
+  The other clock gates of the kit (x2 to x8, DC) drive more than five flops
+  need and are larger.
+* Count: ten, one for each column of the spare grid, each clocking that
+  column's five spare flops. The trade is cells against the cost of opening a
+  gate, since every flop behind an opened gate clocks again. Release 1.3's
+  0.26 mW for fifty free-running flops with their tree branches is about
+  5.2 uW a flop, so opening a gate of five costs about 0.026 mW in each of the
+  three runs, and a gate of ten (five gates, one for two columns) about
+  0.052 mW. A gate for each flop would need fifty cells, which the 2% bar
+  does not allow (19 cells over release 1.3's 750).
+* Place: each gate is placed FIRM beside its column's middle cluster (row 2),
+  by the same row and site search as the clusters, and legalization moves
+  the cells that stood there. Release 1.1's tree has leaf buffers over the
+  whole core, so the branch from the nearest leaf to a gate is short wherever
+  the gate stands; from the middle of its column the gated net reaches its
+  five flops within about half the core's height, where from the tree's root
+  it would cross half the core.
+* Tree: the gates carry no ``dont_touch``, so the tree builder treats them as
+  it treats the functional gates: a gate's ``CLK`` is a sink of ``clk``'s
+  tree and its output net gets a tree of its own. Ten sinks join a tree of
+  about 7,300, so insertion delay and skew at the functional flops should
+  barely move; the spare flops have no timed path while closed, so their own
+  arrival binds nothing. Hold at FF is judged on the result against release
+  1.1's +6.7 ps (release 1.3: +7.5 ps).
+* Enables: ``ENA`` on the tie-low of the column's middle cluster, which also
+  holds that cluster's spare inputs, and nothing else, with no reset term. A
+  closed gate is one whose enable net has a tie-low for its only driver.
+  ``SE`` follows the scan enable, so in shift mode the gate opens and its
+  flops load 0 from their data pins, which leaves them at a known value after
+  any scan load.
+* Ties: the gates share their middle cluster's TIELO and need no ties of
+  their own. The cells are release 1.3's 750 (1.95% of 38,469) and ten gates:
+  760, or 1.98%, within the 769 that 2% allows; the mix does not give way.
+* Names: ``spare_c<column>_cg`` for a gate and ``spare_c<column>_gclk`` for
+  its output net, under the prefix ``spare_`` so that the hand-off list and
+  the ECO stage find them, and with a role of their own (``cg``). The distance
+  check leaves the gates out of the 20 um rule and out of the mix's count,
+  and counts them beside it.
+* Protection: the placement script gives ``dont_touch`` to every spare role
+  but the flops and now the gates. The tie nets keep theirs.
+* Four-state: a spare flop whose gate never opens holds an unknown value in
+  four-state simulation. Its output is open, so the value reaches nothing;
+  the four-state check samples the block's control outputs only and does not
+  see these flops.
+* Gating share: with every spare flop behind a spare gate, 7,247 of the
+  7,317 flops are behind clock gates (99.04%), at least release 1.1's 99.0%.
+* Equivalence: the spare flops and gates drive nothing, so equivalence with
+  release 1.1's RTL holds with them in place.
+* Frozen check: started from release 1.1's routed layout, keeping ports,
+  pins, pin order, outline, logic and the M8/M9 mesh, with ``except`` naming
+  ``spare_*`` only.
+* Register-port domain: no spare flop on ``cfg_clk`` in this release. The
+  port holds 50 registers in the west of the core, written by software; a fix
+  there can usually be made in the logic behind a register with spare gates,
+  and a ``cfg_clk`` spare flop would need a gate of its own on that clock's
+  tree and count against the nine cells left under the 2% bar. It stays
+  listed as open.
+
+Opening a gate in the ECO stage
+-------------------------------
+
+Moving a gate's ``ENA`` from its tie-low to the cluster's tie-high (``connect
+spare_c07_cg ENA spare_c07_r2_high``), or to a net of the function that is
+not a reset, is a metal-only change in the change-list language of release
+1.3's stage. The stage stops if a spare flop that the change takes (any of its
+pins moved off a tie) sits behind a gate whose enable is still on a tie-low.
+For each flop behind a gate that it opens, it reports the clock's arrival at
+SS and FF and, where the flop's data pin is off its tie, the setup path at SS
+and the hold path at FF ending there; if the flow's timer shows no such path,
+the stage stops. The rehearsal of release 1.4 takes two spare logic cells of
+the fullest grid cell's cluster, as release 1.3's did, rewires that
+cluster's spare flop, and opens its column's gate; its own sign-off times the
+result, and its record gives the three power figures with the gate open.
+
+Measures
+--------
+
+The spares' own power is summed from per-instance power on the full, partial
+and idle runs' activity: the spare cells, the spare gates, the ties, and the
+clock-tree cells that drive only spare gates or spare flops. It is to be at
+most 0.05 mW in each run; release 1.3's is measured the same way beside it.
+The block's figures, setup and hold, gating share, counts, spread and LEF are
+compared with releases 1.1 and 1.3 in the run record.
