@@ -119,6 +119,67 @@ if {$total_mw <= 0.0 || $cells_mw <= 0.0} {
   check_fail "the power report gives no standard-cell power"
 }
 
+# Power of the spares alone, where POWER_SPARES gives their name prefix: the spare cells and gates
+# with their ties, and the clock-tree cells whose loads are all spares or such tree cells
+set spare_prefix [expr {[info exists ::env(POWER_SPARES)] ? $::env(POWER_SPARES) : ""}]
+if {$spare_prefix ne ""} {
+  set block [ord::get_db_block]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      dict set spares [$inst getName] 1
+    }
+  }
+  if {[dict size $spares] == 0} {
+    check_fail "no instance is named ${spare_prefix}*"
+  }
+  set tree_cells 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $spares $name] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+      if {[llength $loads] == 0 || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      if {[llength [lmap load $loads {expr {[dict exists $spares $load] ? [continue] : $load}}]] == 0} {
+        dict set spares $name 1
+        incr tree_cells
+        set grown 1
+      }
+    }
+  }
+  tee -variable spare_log [list report_power -instances [get_cells [dict keys $spares]] -digits 8]
+  set spare_w 0.0
+  set counted 0
+  foreach line [split $spare_log "\n"] {
+    set number {[-+]?[0-9.]+(?:[eE][-+]?[0-9]+)?}
+    if {[regexp "^\\s*($number)\\s+($number)\\s+($number)\\s+($number)\\s+(\\S+)\\s*$" $line -> internal switching leakage total name]} {
+      set spare_w [expr {$spare_w + $total}]
+      incr counted
+    }
+  }
+  if {$counted != [dict size $spares]} {
+    check_fail "the instance power report gives $counted of [dict size $spares] spare instances"
+  }
+  set spare_mw [expr {1e3 * $spare_w}]
+  puts [format "power: %s spares %.4f mW in %d cells, %d of them clock-tree cells that clock only spares" \
+    [file rootname [file tail $activity]] $spare_mw [dict size $spares] $tree_cells]
+}
+
 # Summary for the ratio check
 set channel [open $report w]
 puts $channel "database $database"
@@ -129,6 +190,10 @@ puts $channel [format "annotated_pct %.2f" $annotated_pct]
 puts $channel [format "total_mw %.4f" $total_mw]
 puts $channel [format "macro_mw %.4f" $macro_mw]
 puts $channel [format "stdcell_mw %.4f" $cells_mw]
+if {$spare_prefix ne ""} {
+  puts $channel [format "spare_mw %.4f" $spare_mw]
+  puts $channel "spare_cells [dict size $spares]"
+}
 puts $channel ""
 puts $channel [string trimright $power_log]
 close $channel

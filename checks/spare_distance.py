@@ -6,6 +6,7 @@ import bisect
 import re
 import sys
 from decimal import Decimal, InvalidOperation
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -278,6 +279,31 @@ def check(arguments, output):
     if not spares:
         raise CheckFailure(f"{name} has no instance named {arguments.prefix}*")
 
+    # Spares left out by --skip are only counted
+    if arguments.skip:
+        skipped = {}
+        for glob in arguments.skip:
+            matched = [instance for instance in spares if fnmatchcase(instance, glob)]
+            if not matched:
+                raise CheckFailure(f"--skip {glob} matches no instance named {arguments.prefix}* in {name}")
+            for instance in matched:
+                skipped[instance] = spares[instance]["master"]
+        spares = {instance: spare for instance, spare in spares.items() if instance not in skipped}
+        by_master = {}
+        for master in skipped.values():
+            by_master[master] = by_master.get(master, 0) + 1
+        output(f"spare_distance: left out by --skip {' '.join(arguments.skip)}: {len(skipped)} instances, "
+               + ", ".join(f"{master} {by_master[master]}" for master in sorted(by_master)))
+        if arguments.skip_expect:
+            expected = dict(arguments.skip_expect)
+            wrong = [f"{master} {by_master.get(master, 0)} (expected {expected.get(master, 0)})"
+                     for master in sorted(set(expected) | set(by_master))
+                     if by_master.get(master, 0) != expected.get(master, 0)]
+            if wrong:
+                raise CheckFailure(f"{name} has skipped instances of the wrong count: {', '.join(wrong)}")
+        if not spares:
+            raise CheckFailure(f"{name} has no instance named {arguments.prefix}* outside --skip")
+
     # Instance centres by master, in half database units
     centres = {}
     for instance, spare in sorted(spares.items()):
@@ -334,8 +360,12 @@ def main():
     parser.add_argument("--require", nargs="+", default=[], metavar="MASTER")
     parser.add_argument("--limit", type=limit_um, required=True, help="um")
     parser.add_argument("--expect", nargs="+", default=[], type=master_count, metavar="MASTER=COUNT")
+    parser.add_argument("--skip", nargs="+", default=[], metavar="GLOB")
+    parser.add_argument("--skip-expect", nargs="+", default=[], type=master_count, metavar="MASTER=COUNT")
     parser.add_argument("--report")
     arguments = parser.parse_args()
+    if arguments.skip_expect and not arguments.skip:
+        parser.error("--skip-expect needs --skip")
 
     lines = []
 

@@ -193,6 +193,20 @@ proc netlist::pin_net {name pin} {
   return ""
 }
 
+# Cell that drives NET, empty for a port, an assign or an undriven net
+proc netlist::driver_cell {net} {
+  variable driver
+  variable master
+  if {![info exists driver($net)]} {
+    return ""
+  }
+  set name [lindex $driver($net) 0]
+  if {![info exists master($name)]} {
+    return ""
+  }
+  return $master($name)
+}
+
 proc netlist::is_scan_flop {name} {
   variable master
   return [string match SDF* $master($name)]

@@ -87,9 +87,77 @@ for {set index 0} {$index < $chains} {incr index} {
   lappend report [format "%2d  %-8s %5d  %-13s %s .. %s" $index [join $clocks +] [llength $flops] \
     [expr {[dict get $chain inverts] ? "inverting" : "not inverting"}] [lindex $flops 0] [lindex $flops end]]
 }
-set unchained [lmap name $scan_flops {expr {[info exists netlist::on_chain($name)] ? [continue] : $name}}]
+
+# Scan flops left off the chains on purpose
+set off_chain_patterns {}
+if {[info exists env(SCAN_OFF_CHAIN)]} {
+  set off_chain_patterns [regexp -all -inline {\S+} $env(SCAN_OFF_CHAIN)]
+}
+set matching {}
+set accepted {}
+foreach pattern $off_chain_patterns {
+  dict set matching $pattern 0
+  dict set accepted $pattern 0
+}
+set off_chain_patterns [dict keys $matching]
+set unchained {}
+set off_chain {}
+set loose_flops {}
+foreach name $scan_flops {
+  # Escaped instance names are matched without their backslash
+  set plain [regsub {^\\} $name {}]
+  set owner ""
+  foreach pattern $off_chain_patterns {
+    if {[string match $pattern $plain]} {
+      dict incr matching $pattern
+      if {$owner eq ""} {
+        set owner $pattern
+      }
+    }
+  }
+  if {[info exists netlist::on_chain($name)]} {
+    continue
+  }
+  if {$owner eq ""} {
+    lappend unchained $name
+    continue
+  }
+
+  # SI and SE on a tie-low
+  set loose {}
+  foreach pin {SI SE} {
+    set net [netlist::pin_net $name $pin]
+    if {$net eq ""} {
+      lappend loose "$pin is open"
+    } elseif {![string match TIELO* [netlist::driver_cell $net]]} {
+      lappend loose "$pin is on $net"
+    }
+  }
+  # A spare flop that a fix wired into the function must be on a chain
+  set output [netlist::pin_net $name QN]
+  if {$output ne "" && ([info exists netlist::loads($output)] || [info exists netlist::alias($output)])} {
+    lappend loose "QN drives $output"
+  }
+  if {[llength $loose] > 0} {
+    lappend loose_flops "off-chain scan flop $name ($owner): [join $loose { and }]"
+  } else {
+    dict incr accepted $owner
+    lappend off_chain [list $name $owner]
+  }
+}
 if {[llength $unchained] > 0} {
   netlist::problem "[llength $unchained] of [llength $scan_flops] scan flops are on no chain, first [lindex $unchained 0]"
+}
+foreach message [lrange $loose_flops 0 4] {
+  netlist::problem $message
+}
+if {[llength $loose_flops] > 5} {
+  netlist::problem "[expr {[llength $loose_flops] - 5}] more off-chain scan flops without a tie-low SI and SE"
+}
+dict for {pattern count} $matching {
+  if {$count == 0} {
+    netlist::problem "SCAN_OFF_CHAIN pattern '$pattern' matches no scan flop"
+  }
 }
 
 # The layout cuts each clock's flops into chains of equal length, so a longer or shorter
@@ -108,6 +176,18 @@ puts $handle "chain clock    flops  polarity      first .. last"
 puts $handle [join $report \n]
 close $handle
 puts "scan: [llength $scan_flops] scan flops in $chains chains"
+if {[llength $off_chain_patterns] > 0} {
+  set counts [lmap pattern $off_chain_patterns {
+    format "%s %d of %d matching" $pattern [dict get $accepted $pattern] [dict get $matching $pattern]
+  }]
+  puts "scan: [llength $off_chain] scan flops accepted off the chains: [join $counts {, }]"
+  set handle [open [file join $work_dir off_chain.txt] w]
+  puts $handle "flop pattern"
+  foreach entry $off_chain {
+    puts $handle [join $entry " "]
+  }
+  close $handle
+}
 puts [join $report \n]
 
 # Chain table for the testbench. A broken chain keeps its traced part, so the simulation
@@ -177,5 +257,10 @@ if {[llength $verdict] > 0} {
   }
   exit 1
 }
-puts [format "scan: PASS: %d chains, %d flops, shifted in %.1f s" $chains [llength $scan_flops] $seconds]
+if {[llength $off_chain_patterns] > 0} {
+  puts [format "scan: PASS: %d chains, %d flops, %d of them off the chains, shifted in %.1f s" \
+    $chains [llength $scan_flops] [llength $off_chain] $seconds]
+} else {
+  puts [format "scan: PASS: %d chains, %d flops, shifted in %.1f s" $chains [llength $scan_flops] $seconds]
+}
 exit 0

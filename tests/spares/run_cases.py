@@ -73,6 +73,30 @@ def main():
     no_flop.write_text(cells[:flop_start] + cells[flop_end:])
     written = out / "spares_good.csv"
 
+    # Derived gated layouts: a spare scan input on a chain, one gate behind the other, a routing line
+    # that no reader knows, and a cut inside the routing
+    gated_lef = CASES / "spares_gated_cells.lef"
+    gated = CASES / "spares_gated_good.def"
+    gates = ["--lef", gated_lef]
+    gated_text = gated.read_text()
+    chained = out / "spares_gated_chained.def"
+    chained.write_text(gated_text
+                       .replace(" ( spare_c00_r1_dff_0 SI )", "")
+                       .replace("( u_core.sel_n A )", "( u_core.sel_n A ) ( spare_c00_r1_dff_0 SI )"))
+    stacked = out / "spares_gated_stacked.def"
+    stacked.write_text(gated_text
+                       .replace(" ( spare_c01_cg CLK )", "")
+                       .replace("( spare_c00_r1_dff_0 CLK )", "( spare_c00_r1_dff_0 CLK ) ( spare_c01_cg CLK )"))
+    unknown = out / "spares_gated_unknown.def"
+    unknown.write_text(gated_text.replace("      NEW M4 ( 12015 6084 ) ( 21312 * )\n",
+                                          "      NEW M4 ( 12015 6084 ) ( 21312 * )\n      SPLIT M4 ( 12015 6084 )\n"))
+    gated_lines = gated_text.splitlines(keepends=True)
+    cut = next(number for number, line in enumerate(gated_lines) if "NEW M3 ( 21240 12636 )" in line)
+    gated_truncated = out / "spares_gated_truncated.def"
+    gated_truncated.write_text("".join(gated_lines[:cut]))
+    spread = ([gated, "--lef", gated_lef, "--prefix", "spare_", "--require"] + MASTERS
+              + ["--limit", "20", "--expect"] + COUNTS)
+
     cases = [
         ("distance_good", "spare_distance.py", [good] + distance + ["--report", out / "spares_good.rpt"],
          passes("spare_distance: PASS")),
@@ -106,6 +130,51 @@ def main():
         ("list_write_none", "spare_list.py",
          ["write", CASES / "spares_none.def", "--prefix", "spare_", "--out", out / "spares_none.csv"],
          fails("has no instance named spare_*")),
+        ("gates_good", "spare_gates.py", [gated] + gates + ["--report", out / "spares_gated_good.rpt"],
+         passes("spare_gates: PASS: 4 spare flops behind 2 spare clock gates, 2 closed")),
+        ("gates_per_gate", "spare_gates.py", [gated] + gates + ["--flops-per-gate", "2"],
+         passes("spare_gates: PASS: 4 spare flops behind 2 spare clock gates, 2 closed")),
+        ("gates_per_gate_short", "spare_gates.py", [gated] + gates + ["--flops-per-gate", "3"],
+         fails("spare_c00_cg clocks 2 instances named spare_*_dff_*, not 3")),
+        ("gates_root", "spare_gates.py", [CASES / "spares_gated_root.def"] + gates,
+         fails("spare_c01_r1_dff_0 is behind no spare clock gate: its clock comes from port clk")),
+        ("gates_function", "spare_gates.py", [CASES / "spares_gated_function.def"] + gates,
+         fails("enable of spare_c01_cg is not on a tie-low: it comes from u_core.wake_nand (NAND2x1_ASAP7_75t_L)")),
+        ("gates_function_open", "spare_gates.py",
+         [CASES / "spares_gated_function.def"] + gates + ["--open", "spare_c01_cg"],
+         passes("spare_gates: PASS: 4 spare flops behind 2 spare clock gates, 1 closed")),
+        ("gates_tiehi", "spare_gates.py", [CASES / "spares_gated_tiehi.def"] + gates,
+         fails("enable of spare_c01_cg is not on a tie-low: it comes from spare_c01_r0_tiehi (TIEHIx1_ASAP7_75t_R)")),
+        ("gates_tiehi_open", "spare_gates.py", [CASES / "spares_gated_tiehi.def"] + gates + ["--open", "spare_c01_cg"],
+         passes("spare_gates: PASS: 4 spare flops behind 2 spare clock gates, 1 closed")),
+        ("gates_open_closed", "spare_gates.py", [gated] + gates + ["--open", "spare_c00_cg"],
+         fails("spare_c00_cg is named open but its enable is on a tie-low")),
+        ("gates_open_unknown", "spare_gates.py", [gated] + gates + ["--open", "spare_c02_cg"],
+         fails("--open names spare_c02_cg, which is no instance named spare_*_cg")),
+        ("gates_chained", "spare_gates.py", [chained] + gates,
+         fails("SI of spare_c00_r1_dff_0 is not on a tie-low: it comes from u_core.count_q\\[3\\]")),
+        ("gates_stacked", "spare_gates.py", [stacked] + gates,
+         fails("CLK of spare_c01_cg does not come from port clk but from spare_c00_cg (ICGx1_ASAP7_75t_R) GCLK")),
+        ("gates_none", "spare_gates.py", [gated] + gates + ["--gates", "spare_*_icg"],
+         fails("has no instance named spare_*_icg")),
+        ("gates_no_flop", "spare_gates.py", [gated] + gates + ["--flops", "spare_*_sdff_*"],
+         fails("has no instance named spare_*_sdff_*")),
+        ("gates_unknown_line", "spare_gates.py", [unknown] + gates,
+         fails("cannot parse 'SPLIT M4 ( 12015 6084 )' in net scan_en")),
+        ("gates_truncated", "spare_gates.py", [gated_truncated] + gates,
+         fails("ends inside its NETS section")),
+        ("gates_ungated_layout", "spare_gates.py", [good, "--lef", lef],
+         fails("has no PINS section")),
+        ("distance_gated_good", "spare_distance.py",
+         spread + ["--skip", "spare_*_cg", "--skip-expect", "ICGx1_ASAP7_75t_R=2"],
+         passes("spare_distance: PASS")),
+        ("distance_gated_counted", "spare_distance.py", spread,
+         fails("ICGx1_ASAP7_75t_R 2 (expected 0)")),
+        ("distance_gated_skip_count", "spare_distance.py",
+         spread + ["--skip", "spare_*_cg", "--skip-expect", "ICGx1_ASAP7_75t_R=3"],
+         fails("ICGx1_ASAP7_75t_R 2 (expected 3)")),
+        ("distance_gated_skip_unmatched", "spare_distance.py", spread + ["--skip", "spare_*_gate"],
+         fails("--skip spare_*_gate matches no instance")),
     ]
 
     wrong = 0
