@@ -13,8 +13,38 @@ file delete $report_dir/4_cts_tree.rpt $report_dir/4_cts_timing.rpt
 # One tree each, through the clock gates to the flops and the register files' clock pins.
 # Skew is bounded, or the builder spends it on setup and leaves the port registers apart.
 estimate_parasitics -placement
+
+# Flops behind closed spare gates stay out of the main trees. Balanced with them, the first tree of
+# release 1.4 padded the functional branches with 87 more leaf buffers. They get small trees of
+# their own afterwards, which nothing balances, since they have no timed path while closed.
+set closed_sinks {}
+if {[info exists closed_gate_names]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $closed_gate_names [$inst getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend closed_sinks [list $iterm $gated]
+        }
+      }
+    }
+  }
+  foreach sink $closed_sinks {
+    [lindex $sink 0] disconnect
+  }
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
+if {[llength $closed_sinks] > 0} {
+  set closed_nets {}
+  foreach sink $closed_sinks {
+    lassign $sink iterm net
+    $iterm connect $net
+    dict set closed_nets [$net getName] 1
+  }
+  clock_tree_synthesis -clk_nets [dict keys $closed_nets] -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
+    -max_slew $cts_max_slew
+}
 set_propagated_clock [all_clocks]
 
 # The timer counts an input port without loads as an open endpoint once its delay has a reference

@@ -162,13 +162,60 @@ proc functional_exempt {pin} {
   return 0
 }
 
+# A register behind a clock gate whose enable sits on a tie-low gets no clock in functional mode.
+# Spare flops stand behind such gates on purpose, so a register may stay unclocked only behind a
+# gate that closed_gate_names matches.
+proc behind_closed_gate {pin} {
+  if {![info exists ::closed_gate_names] || ![regexp {^(.*)/CLK$} $pin -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      if {![string match $::closed_gate_names [$driver getName]]} {
+        return 0
+      }
+      set enable [[$driver findITerm ENA] getNet]
+      if {$enable eq "NULL"} {
+        return 0
+      }
+      set drivers [lmap iterm [$enable getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+      return [expr {[llength $drivers] == 1 && [regexp {^TIELO} [[[lindex $drivers 0] getMaster] getName]]}]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc check_flow_constraints {{checks {}}} {
   tee -variable setup_log "check_setup -verbose $checks"
   set listing ""
   set open_endpoints 0
+  set unclocked 0
   foreach line [split $setup_log "\n"] {
     if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} {
       set listing unconstrained
+      continue
+    }
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      set listing unclocked
       continue
     }
     if {[regexp {^Warning} $line]} {
@@ -181,9 +228,19 @@ proc check_flow_constraints {{checks {}}} {
       }
       continue
     }
+    if {$listing eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![behind_closed_gate $pin]} {
+        puts stderr "unclocked register pin $pin"
+        incr unclocked
+      }
+      continue
+    }
     if {[regexp -nocase {unclocked|no clock|multiple clocks|combinational loop} $line]} {
       flow_fail "constraints incomplete: $line"
     }
+  }
+  if {$unclocked > 0} {
+    flow_fail "constraints incomplete: $unclocked unclocked register pins"
   }
   if {$open_endpoints > 0} {
     flow_fail "$open_endpoints unconstrained endpoints"

@@ -170,12 +170,18 @@ lassign $spare_grid columns rows
 set clock_net [[$spare_block findBTerm [lindex $clock_ports 0]] getNet]
 set spare_flops {}
 set spare_count 0
+set spare_gated [expr {[info exists spare_clock_gate] && $spare_clock_gate ne ""}]
+set spare_column_flops {}
+set spare_gate_sites {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set cx [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
     set cy [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
     lassign [spare_site $cx $cy] x ys
     set cluster [format "%s_c%02d_r%d" $spare_prefix $column $row]
+    if {$spare_gated && $row == $spare_gate_row} {
+      dict set spare_gate_sites $column [list [expr {$x + $spare_row_width / 2}] [lindex $ys 0] ${cluster}_low]
+    }
     set high [spare_net ${cluster}_high]
     set low [spare_net ${cluster}_low]
     foreach cell $spare_layout {
@@ -203,7 +209,13 @@ for {set column 0} {$column < $columns} {incr column} {
         default {
           if {[string match dff* $role]} {
             [$inst findITerm D] connect $low
-            [$inst findITerm CLK] connect $clock_net
+            if {$spare_gated} {
+              [$inst findITerm SI] connect $low
+              [$inst findITerm SE] connect $low
+              dict lappend spare_column_flops $column $inst
+            } else {
+              [$inst findITerm CLK] connect $clock_net
+            }
             lappend spare_flops $inst
           } else {
             set tie [expr {[string match nand2* $role] ? $high : $low}]
@@ -225,6 +237,51 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 puts "Spares: $spare_count cells in [expr {$columns * $rows}] clusters, [llength $spare_flops] flops"
+
+# Spare clock gates
+# One gate a column, beside the column's middle cluster, clocks that column's spare flops. Its
+# enable sits on that cluster's tie-low, so it is closed in functional mode and opens in shift.
+# The gates get no dont_touch, since the tree builder must see them.
+if {$spare_gated} {
+  set gate_master [spare_master $spare_clock_gate]
+  set scan_enable_net [[$spare_block findBTerm $scan_enable_port] getNet]
+  set saved [list $spare_row_width $spare_cluster_rows]
+  set spare_row_width [$gate_master getWidth]
+  set spare_cluster_rows 1
+  dict for {column site} $spare_gate_sites {
+    lassign $site gx gy low_name
+    lassign [spare_site $gx $gy] x ys
+    set name [format "%s_c%02d_cg" $spare_prefix $column]
+    set gate [odb::dbInst_create $spare_block $gate_master $name]
+    if {$gate eq "NULL"} {
+      flow_fail "spare clock gate $name exists already"
+    }
+    set y [lindex $ys 0]
+    $gate setOrient [[spare_row_at $y $x [expr {$x + $spare_row_width}]] getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    set box [$gate getBBox]
+    lappend spare_keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr spare_count
+
+    set gated [spare_net [format "%s_c%02d_gclk" $spare_prefix $column]]
+    $gated setSigType CLOCK
+    [$gate findITerm CLK] connect $clock_net
+    set low [$spare_block findNet $low_name]
+    $low setDoNotTouch 0
+    [$gate findITerm ENA] connect $low
+    $low setDoNotTouch 1
+    [$gate findITerm SE] connect $scan_enable_net
+    [$gate findITerm GCLK] connect $gated
+    foreach flop [dict get $spare_column_flops $column] {
+      [$flop findITerm CLK] connect $gated
+    }
+    puts [format "Spares: gate %s at (%.2f, %.2f) clocks %d flops, enable on %s" $name \
+      [expr {double($x) / $spare_dbu}] [expr {double($y) / $spare_dbu}] \
+      [llength [dict get $spare_column_flops $column]] $low_name]
+  }
+  lassign $saved spare_row_width spare_cluster_rows
+}
 
 # Scan chains
 # The spare flops join the tails of the core clock's chains, between the last flop and the scan
@@ -281,115 +338,118 @@ proc spare_clock_port {inst} {
   return ""
 }
 
-# Tail of each chain of the core clock: its last flop, and the pin that takes the scan output
-set tails {}
-set chain_lengths {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-  set net [[$spare_block findBTerm [format $scan_in_pattern $index]] getNet]
-  set flops {}
-  while 1 {
-    set next [spare_chain_next $net]
-    if {[llength $next] != 1} {
-      flow_fail "scan chain $index has [llength $next] links after [llength $flops] flops"
+# Spare flops behind closed gates stay off the chains
+if {!$spare_gated} {
+  # Tail of each chain of the core clock: its last flop, and the pin that takes the scan output
+  set tails {}
+  set chain_lengths {}
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set net [[$spare_block findBTerm [format $scan_in_pattern $index]] getNet]
+    set flops {}
+    while 1 {
+      set next [spare_chain_next $net]
+      if {[llength $next] != 1} {
+        flow_fail "scan chain $index has [llength $next] links after [llength $flops] flops"
+      }
+      lassign [lindex $next 0] inst entry
+      if {$inst eq "OUT"} {
+        break
+      }
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
     }
-    lassign [lindex $next 0] inst entry
-    if {$inst eq "OUT"} {
-      break
+    if {$entry eq "NULL"} {
+      flow_fail "scan chain $index ends on its port without a buffer"
     }
-    lappend flops $inst
-    set net [[$inst findITerm QN] getNet]
+    if {[spare_clock_port [lindex $flops 0]] eq [lindex $clock_ports 0]} {
+      dict set tails $index [list [lindex $flops end] $entry]
+      dict set chain_lengths $index [llength $flops]
+    }
   }
-  if {$entry eq "NULL"} {
-    flow_fail "scan chain $index ends on its port without a buffer"
-  }
-  if {[spare_clock_port [lindex $flops 0]] eq [lindex $clock_ports 0]} {
-    dict set tails $index [list [lindex $flops end] $entry]
-    dict set chain_lengths $index [llength $flops]
-  }
-}
 
-# Each core chain takes as many spares as it lacks to stay within one flop of the others
-set total [llength $spare_flops]
-dict for {index length} $chain_lengths {
-  incr total $length
-}
-set chain_count [dict size $chain_lengths]
-set base [expr {$total / $chain_count}]
-set longer [expr {$total % $chain_count}]
-set room {}
-foreach index [lsort -integer -decreasing [dict keys $chain_lengths]] {
-  set target [expr {$base + ($longer > 0 ? 1 : 0)}]
-  if {$longer > 0} {
-    incr longer -1
+  # Each core chain takes as many spares as it lacks to stay within one flop of the others
+  set total [llength $spare_flops]
+  dict for {index length} $chain_lengths {
+    incr total $length
   }
-  set need [expr {$target - [dict get $chain_lengths $index]}]
-  if {$need < 0} {
-    flow_fail "scan chain $index is longer than the balanced length $target"
-  }
-  dict set room $index $need
-}
-
-# The chains grow together: each step takes the spare nearest to any tail with room
-set left $spare_flops
-set ends {}
-set added {}
-dict for {index tail} $tails {
-  dict set ends $index [spare_center [lindex $tail 0]]
-  dict set added $index {}
-}
-set scan_wire 0
-while {[llength $left] > 0} {
-  set best {}
-  dict for {index end} $ends {
-    if {[dict get $room $index] == 0} {
-      continue
+  set chain_count [dict size $chain_lengths]
+  set base [expr {$total / $chain_count}]
+  set longer [expr {$total % $chain_count}]
+  set room {}
+  foreach index [lsort -integer -decreasing [dict keys $chain_lengths]] {
+    set target [expr {$base + ($longer > 0 ? 1 : 0)}]
+    if {$longer > 0} {
+      incr longer -1
     }
-    lassign $end ex ey
-    foreach spare $left {
-      lassign [spare_center $spare] sx sy
-      set distance [expr {abs($sx - $ex) + abs($sy - $ey)}]
-      if {[llength $best] == 0 || $distance < [lindex $best 0]} {
-        set best [list $distance $index $spare]
+    set need [expr {$target - [dict get $chain_lengths $index]}]
+    if {$need < 0} {
+      flow_fail "scan chain $index is longer than the balanced length $target"
+    }
+    dict set room $index $need
+  }
+
+  # The chains grow together: each step takes the spare nearest to any tail with room
+  set left $spare_flops
+  set ends {}
+  set added {}
+  dict for {index tail} $tails {
+    dict set ends $index [spare_center [lindex $tail 0]]
+    dict set added $index {}
+  }
+  set scan_wire 0
+  while {[llength $left] > 0} {
+    set best {}
+    dict for {index end} $ends {
+      if {[dict get $room $index] == 0} {
+        continue
+      }
+      lassign $end ex ey
+      foreach spare $left {
+        lassign [spare_center $spare] sx sy
+        set distance [expr {abs($sx - $ex) + abs($sy - $ey)}]
+        if {[llength $best] == 0 || $distance < [lindex $best 0]} {
+          set best [list $distance $index $spare]
+        }
       }
     }
+    if {[llength $best] == 0} {
+      flow_fail "[llength $left] spare flops found no chain with room"
+    }
+    lassign $best distance index spare
+    dict lappend added $index $spare
+    dict incr room $index -1
+    dict set ends $index [spare_center $spare]
+    set left [lsearch -all -inline -not -exact $left $spare]
+    incr scan_wire $distance
   }
-  if {[llength $best] == 0} {
-    flow_fail "[llength $left] spare flops found no chain with room"
-  }
-  lassign $best distance index spare
-  dict lappend added $index $spare
-  dict incr room $index -1
-  dict set ends $index [spare_center $spare]
-  set left [lsearch -all -inline -not -exact $left $spare]
-  incr scan_wire $distance
-}
 
-# Rewire: the net into the scan output's buffer goes to the first spare's SI, each spare's QN to
-# the next, and the last QN to the buffer, which follows the chain to its new tail
-dict for {index spares} $added {
-  lassign [dict get $tails $index] last entry
-  set scan_enable [[$last findITerm SE] getNet]
-  set previous [$entry getNet]
-  foreach spare $spares {
-    [$spare findITerm SI] connect $previous
-    [$spare findITerm SE] connect $scan_enable
-    set previous [spare_net [$spare getName]_scan]
-    [$spare findITerm QN] connect $previous
-  }
-  $entry disconnect
-  $entry connect $previous
+  # Rewire: the net into the scan output's buffer goes to the first spare's SI, each spare's QN to
+  # the next, and the last QN to the buffer, which follows the chain to its new tail
+  dict for {index spares} $added {
+    lassign [dict get $tails $index] last entry
+    set scan_enable [[$last findITerm SE] getNet]
+    set previous [$entry getNet]
+    foreach spare $spares {
+      [$spare findITerm SI] connect $previous
+      [$spare findITerm SE] connect $scan_enable
+      set previous [spare_net [$spare getName]_scan]
+      [$spare findITerm QN] connect $previous
+    }
+    $entry disconnect
+    $entry connect $previous
 
-  # The scan output's buffer moves beside the last spare, so the chain does not run back to its
-  # old tail; the legalizer finds it a site
-  set buffer [$entry getInst]
-  set last_spare [lindex $spares end]
-  if {[llength $spares] > 0 && [$buffer getPlacementStatus] eq "PLACED"} {
-    lassign [[$last_spare getBBox] xMin] bx
-    $buffer setLocation $bx [[$last_spare getBBox] yMin]
+    # The scan output's buffer moves beside the last spare, so the chain does not run back to its
+    # old tail; the legalizer finds it a site
+    set buffer [$entry getInst]
+    set last_spare [lindex $spares end]
+    if {[llength $spares] > 0 && [$buffer getPlacementStatus] eq "PLACED"} {
+      lassign [[$last_spare getBBox] xMin] bx
+      $buffer setLocation $bx [[$last_spare getBBox] yMin]
+    }
+    lassign [spare_center $last_spare] sx sy
+    lassign [spare_center $buffer] bx by
+    incr scan_wire [expr {abs($sx - $bx) + abs($sy - $by)}]
+    puts [format "Spares: chain %2d %4d flops + %d spares" $index [dict get $chain_lengths $index] [llength $spares]]
   }
-  lassign [spare_center $last_spare] sx sy
-  lassign [spare_center $buffer] bx by
-  incr scan_wire [expr {abs($sx - $bx) + abs($sy - $by)}]
-  puts [format "Spares: chain %2d %4d flops + %d spares" $index [dict get $chain_lengths $index] [llength $spares]]
+  puts [format "Spares: %.1f um of scan links through the spares, by distance between centres" [expr {double($scan_wire) / $spare_dbu}]]
 }
-puts [format "Spares: %.1f um of scan links through the spares, by distance between centres" [expr {double($scan_wire) / $spare_dbu}]]

@@ -12,6 +12,32 @@ switch -- $case {
   unconstrained_endpoint {
     check_flow_constraints
   }
+  unclocked_register {
+    # A flop whose clock pin is left open is no spare behind a closed gate
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm CLK] disconnect
+        break
+      }
+    }
+    check_flow_constraints
+  }
+  closed_function_gate {
+    # A clock gate of the function with its enable tied low leaves its registers unclocked, and
+    # only the spare clock gates may do that
+    set ::closed_gate_names spare_*_cg
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] case_tielo]
+        set low [odb::dbNet_create $block case_low]
+        [$tie findITerm L] connect $low
+        [$inst findITerm ENA] disconnect
+        [$inst findITerm ENA] connect $low
+        break
+      }
+    }
+    check_flow_constraints
+  }
   unconnected_supply {
     # A cell left out of the connection rules keeps its supply pins open
     set inst [lindex [$block getInsts] 0]
