@@ -146,6 +146,8 @@ endef
 flow-checks-test: $(BUILD)/3_place.odb
 	$(call flow_case,unmatched_constraint,tests/cases/flow_unmatched_constraint.sdc,constraint without a target)
 	$(call flow_case,unconstrained_endpoint,tests/cases/flow_unconstrained_endpoint.sdc,FLOW-ERROR: [0-9]* unconstrained endpoints)
+	$(call flow_case,unclocked_register,$(SDC_FUNC),FLOW-ERROR: constraints incomplete: 1 unclocked register pins)
+	$(call flow_case,closed_function_gate,$(SDC_FUNC),FLOW-ERROR: constraints incomplete: [0-9]* unclocked register pins)
 	$(call flow_case,unconnected_supply,$(SDC_FUNC),supply pin .* is unconnected)
 	$(call flow_case,illegal_macro,$(SDC_FUNC),DPL-0033)
 
@@ -297,6 +299,7 @@ signoff: final
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-spares
+	$(MAKE) signoff-spares-gated
 
 clean:
 	rm -rf $(BUILD)
@@ -614,8 +617,8 @@ spares-room: spares
 spares-checks: spares eco-src
 	$(MAKE) spares-spread spares-list spares-room
 	$(SPARES_MAKE) $(SPARES_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_spares/parasitics/SS.spef
-	$(SPARES_MAKE) $(SPARES_OLD) power-checks POWER_STAGE=6_final POWER_SPEF=$(SPARES_BUILD)/6_final.slow.spef \
-	  POWER_BENCH="$(ECO_POWER_BENCH)"
+	POWER_SPARES=spare_ $(SPARES_MAKE) $(SPARES_OLD) power-checks POWER_STAGE=6_final \
+	  POWER_SPEF=$(SPARES_BUILD)/6_final.slow.spef POWER_BENCH="$(ECO_POWER_BENCH)"
 	$(SPARES_MAKE) $(SPARES_OLD) dft DFT_NETLIST=$(SPARES_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
 
 # The spread and list scripts on small layouts, bad ones among them
@@ -677,4 +680,146 @@ signoff-spares-eco: spares-eco eco-src
 	$(MAKE) spares-eco-equiv
 	$(MAKE) BUILD=$(SPARES_ECO_BUILD) -o $(SPARES_ECO_BUILD)/6_final.odb dft DFT_NETLIST=$(SPARES_ECO_BUILD)/6_final.v \
 	  DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
+endif
+
+# Release 1.4: release 1.3 with its spare flops behind spare clock gates, closed in functional
+# mode, and off the scan chains. Built as release 1.3 is, from release 1.1's routed layout, with
+# flow/settings_spares_gated.tcl read after release 1.3's settings.
+ifeq ($(BUILD),build/$(TOP))
+GATED_BUILD := build/$(TOP)_spares_gated
+GATED_SETTINGS := $(SPARES_SETTINGS) flow/settings_spares_gated.tcl
+GATED_CONFIG := signoff/$(TOP)_spares_gated.toml
+GATED_MAKE = $(MAKE) BUILD=$(GATED_BUILD) RTL="$(ECO_RTL)" FLOW_SETTINGS="$(GATED_SETTINGS)" \
+  FLOW_HOOKS=$(KEEP_LOGIC_HOOK) SIGNOFF_CONFIG=$(GATED_CONFIG)
+GATED_OLD := -o $(GATED_BUILD)/6_final.odb -o $(GATED_BUILD)/6_final.def
+GATED_PLACE_INPUTS = $(ECO_BUILD)/6_final.def flow/spares_place.tcl flow/spares.tcl $(FLOW_COMMON) $(GATED_SETTINGS) \
+  $(KEEP_LOGIC_HOOK)
+GATED_FLOPS := spare_*_dff_*
+GATED_GATES := spare_*_cg
+GATED_COUNT := $(shell awk '/^set spare_grid/ {gsub(/[{}]/, ""); print $$3}' $(SPARES_SETTINGS))
+GATED_MASTER := $(shell awk '/^set spare_clock_gate/ {print $$3}' flow/settings_spares_gated.tcl)
+GATED_PER_GATE := $(shell awk '/^set spare_grid/ {gsub(/[{}]/, ""); print $$4}' $(SPARES_SETTINGS))
+
+.PHONY: spares-gated spares-gated-place
+
+$(GATED_BUILD)/3_place.stamp: FORCE $(ECO_BUILD)/6_final.odb
+	$(call refresh,$@,$(GATED_PLACE_INPUTS),spares gated)
+
+$(GATED_BUILD)/3_place.odb: $(GATED_BUILD)/3_place.stamp
+	BUILD_DIR=$(GATED_BUILD) FLOW_SETTINGS="$(GATED_SETTINGS)" FLOW_HOOKS=$(KEEP_LOGIC_HOOK) \
+	  SPARES_START=$(ECO_BUILD)/6_final.odb $(PNR) flow/spares_place.tcl 2>&1 | tee $(GATED_BUILD)/3_place.log
+
+$(GATED_BUILD)/3_place.def $(GATED_BUILD)/3_place.v: $(GATED_BUILD)/3_place.odb
+
+spares-gated-place: $(GATED_BUILD)/3_place.odb
+
+spares-gated: spares-gated-place eco-src
+	$(GATED_MAKE) -o $(GATED_BUILD)/3_place.odb final
+
+# Own checks on release 1.4, as on release 1.3, with the spare clock gates: each spare flop behind
+# a closed gate on a tie-low, the gates left out of the spread rule and counted beside the mix,
+# the spares' own power, and the scan check with the spare flops off the chains
+.PHONY: spares-gated-spread spares-gated-gates spares-gated-list spares-gated-equiv spares-gated-checks \
+  spares-gated-room spares-gated-power spares-gated-dft
+GATED_LIST := $(GATED_BUILD)/views/$(TOP)_spares.csv
+
+spares-gated-spread: spares-gated
+	$(VIEW_PYTHON) checks/spare_distance.py $(GATED_BUILD)/6_final.def --lef $(SPARES_LEFS) --prefix spare_ \
+	  --require $(SPARES_MASTERS) --expect $(SPARES_COUNTS) --limit $(SPARES_REACH_UM) \
+	  --skip '$(GATED_GATES)' --skip-expect $(GATED_MASTER)=$(GATED_COUNT) --report $(GATED_BUILD)/spare_distance.rpt
+
+spares-gated-gates: spares-gated
+	$(VIEW_PYTHON) checks/spare_gates.py $(GATED_BUILD)/6_final.def --lef $(SPARES_LEFS) --flops '$(GATED_FLOPS)' \
+	  --gates '$(GATED_GATES)' --flops-per-gate $(GATED_PER_GATE) --report $(GATED_BUILD)/spare_gates.rpt
+
+spares-gated-list: spares-gated
+	@mkdir -p $(dir $(GATED_LIST))
+	$(VIEW_PYTHON) checks/spare_list.py write $(GATED_BUILD)/6_final.def --prefix spare_ --out $(GATED_LIST)
+	$(VIEW_PYTHON) checks/spare_list.py check $(GATED_LIST) $(GATED_BUILD)/6_final.def --prefix spare_
+
+spares-gated-equiv: spares-gated
+	$(GATED_MAKE) $(GATED_OLD) -o $(ECO_BUILD)/synth.v equiv EQUIV_NETLIST=$(GATED_BUILD)/6_final.v \
+	  SYNTH_NETLIST=$(ECO_BUILD)/synth.v SYNTH_STAGES=$(ECO_BUILD)/synth_stages
+
+spares-gated-room: spares-gated
+	ROOM_DATABASE=$(GATED_BUILD)/6_final.odb FLOW_SETTINGS="$(GATED_SETTINGS)" $(PNR) flow/spare_room.tcl 2>&1 \
+	  | grep '^room' > $(GATED_BUILD)/spare_room.txt
+	grep -E 'all|fullest' $(GATED_BUILD)/spare_room.txt
+
+spares-gated-power: spares-gated eco-src
+	POWER_SPARES=spare_ $(GATED_MAKE) $(GATED_OLD) power-checks POWER_STAGE=6_final \
+	  POWER_SPEF=$(GATED_BUILD)/6_final.slow.spef POWER_BENCH="$(ECO_POWER_BENCH)"
+
+spares-gated-dft: spares-gated eco-src
+	SCAN_OFF_CHAIN='$(GATED_FLOPS)' $(GATED_MAKE) $(GATED_OLD) dft DFT_NETLIST=$(GATED_BUILD)/6_final.v \
+	  DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
+
+spares-gated-checks: spares-gated eco-src
+	$(MAKE) spares-gated-spread spares-gated-gates spares-gated-list spares-gated-room
+	$(GATED_MAKE) $(GATED_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_spares_gated/parasitics/SS.spef
+	$(MAKE) spares-gated-power spares-gated-dft
+
+# Hand-off views, read back, with the LEF equal to release 1.1's and the list of spares beside them
+.PHONY: spares-gated-views spares-gated-lef-check spares-gated-picture signoff-spares-gated
+spares-gated-views: spares-gated eco
+	$(ECO_MAKE) $(ECO_OLD) views
+	$(GATED_MAKE) $(GATED_OLD) views
+	$(GATED_MAKE) views-check
+	$(MAKE) spares-gated-list
+	$(GATED_MAKE) manifest
+	$(MAKE) spares-gated-lef-check
+
+spares-gated-lef-check:
+	checks/same_lef.py $(ECO_BUILD)/views/$(TOP).lef $(GATED_BUILD)/views/$(TOP).lef
+
+spares-gated-picture: spares-gated
+	$(GATED_MAKE) $(GATED_OLD) picture PICTURE_FILE=doc/images/pftau_spares_gated_layout.png
+
+# Sign-off of release 1.4, whose start is release 1.1's routed layout, and of its rehearsal
+signoff-spares-gated: spares-gated eco
+	signoff run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) spares-gated-equiv spares-gated-checks spares-gated-views
+	$(MAKE) signoff-spares-gated-eco
+
+# Metal-only ECO on release 1.4's routed layout, rehearsed on spares/rehearsal_gated.eco, which keeps
+# the function and opens one spare clock gate. make spares-gated-pick writes that list anew.
+.PHONY: spares-gated-pick spares-gated-eco spares-gated-eco-equiv spares-gated-eco-checks signoff-spares-gated-eco
+GATED_ECO_BUILD := build/$(TOP)_spares_gated_eco
+GATED_ECO_CHANGES ?= spares/rehearsal_gated.eco
+GATED_ECO_CONFIG := signoff/$(TOP)_spares_gated_eco.toml
+
+spares-gated-pick: spares-gated-room
+	BUILD_DIR=$(GATED_BUILD) FLOW_SETTINGS="$(GATED_SETTINGS)" PICK_OUTPUT=spares/rehearsal_gated.eco PICK_RELEASE=1.4 \
+	  $(PNR) flow/spare_pick.tcl 2>&1 | tee $(GATED_BUILD)/spare_pick.log
+
+$(GATED_ECO_BUILD)/6_final.stamp: FORCE
+	$(call refresh,$@,$(GATED_BUILD)/6_final.def $(GATED_ECO_CHANGES) flow/spare_eco.tcl flow/gds_merge.py \
+	  flow/image.tcl $(FLOW_COMMON) $(GATED_SETTINGS),spare eco gated)
+
+$(GATED_ECO_BUILD)/6_final.odb: $(GATED_ECO_BUILD)/6_final.stamp
+	BUILD_DIR=$(GATED_ECO_BUILD) FLOW_SETTINGS="$(GATED_SETTINGS)" SPARE_ECO_START=$(GATED_BUILD)/6_final.odb \
+	  SPARE_ECO_CHANGES=$(GATED_ECO_CHANGES) $(PNR) flow/spare_eco.tcl 2>&1 | tee $(GATED_ECO_BUILD)/6_final.log
+
+spares-gated-eco: spares-gated
+	$(MAKE) $(GATED_ECO_BUILD)/6_final.odb
+
+spares-gated-eco-equiv: spares-gated-eco
+	$(MAKE) BUILD=$(GATED_ECO_BUILD) RTL="$(ECO_RTL)" -o $(GATED_ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/synth.v equiv \
+	  EQUIV_NETLIST=$(GATED_ECO_BUILD)/6_final.v SYNTH_NETLIST=$(ECO_BUILD)/synth.v SYNTH_STAGES=$(ECO_BUILD)/synth_stages
+
+# The opened gate in the gate check, and the three power runs with it open
+GATED_OPENED = $(shell awk '$$1 == "connect" && $$3 == "ENA" {print $$2}' $(GATED_ECO_CHANGES))
+
+spares-gated-eco-checks: spares-gated-eco eco-src
+	$(VIEW_PYTHON) checks/spare_gates.py $(GATED_ECO_BUILD)/6_final.def --lef $(SPARES_LEFS) --flops '$(GATED_FLOPS)' \
+	  --gates '$(GATED_GATES)' --flops-per-gate $(GATED_PER_GATE) --open $(GATED_OPENED) \
+	  --report $(GATED_ECO_BUILD)/spare_gates.rpt
+	POWER_SPARES=spare_ $(MAKE) BUILD=$(GATED_ECO_BUILD) RTL="$(ECO_RTL)" -o $(GATED_ECO_BUILD)/6_final.odb power-checks \
+	  POWER_STAGE=6_final POWER_SPEF=$(GATED_ECO_BUILD)/6_final.slow.spef POWER_BENCH="$(ECO_POWER_BENCH)"
+
+signoff-spares-gated-eco: spares-gated-eco eco-src
+	signoff run $(GATED_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) spares-gated-eco-equiv spares-gated-eco-checks
+	SCAN_OFF_CHAIN='$(GATED_FLOPS)' $(MAKE) BUILD=$(GATED_ECO_BUILD) -o $(GATED_ECO_BUILD)/6_final.odb dft \
+	  DFT_NETLIST=$(GATED_ECO_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
 endif

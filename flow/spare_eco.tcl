@@ -146,6 +146,94 @@ if {[dict size $used] == 0} {
 }
 puts "Spare ECO: [dict size $used] spares taken: [join [dict keys $used] {, }]"
 
+# Spare clock gates: a gate is closed while its enable's only driver is a tie-low
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc gate_closed {gate} {
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable eq "NULL"} {
+    return 0
+  }
+  set drivers [lmap iterm [$enable getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  return [expr {[llength $drivers] == 1 && [string match TIELO* [[[lindex $drivers 0] getMaster] getName]]}]
+}
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+proc gated_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend spare_gates $inst
+  }
+}
+set opened {}
+foreach gate $spare_gates {
+  if {[gate_closed $gate]} {
+    continue
+  }
+  if {[dict exists $used [$gate getName]]} {
+    lappend opened $gate
+  } else {
+    flow_fail "spare clock gate [$gate getName] is open without being taken"
+  }
+}
+foreach name [dict keys $used] {
+  set inst [$block findInst $name]
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  if {[llength $spare_gates] > 0 && $gate eq "NULL"} {
+    flow_fail "spare flop $name is behind no spare clock gate"
+  }
+  if {$gate ne "NULL" && [gate_closed $gate]} {
+    flow_fail "spare flop $name is taken behind [$gate getName], whose enable is still on a tie-low"
+  }
+}
+if {[llength $opened] > 0} {
+  puts "Spare ECO: spare clock gates opened: [join [lmap gate $opened {$gate getName}] {, }]"
+}
+
 # Base layers unchanged
 proc check_base_layers {when} {
   global start_cells
@@ -222,7 +310,10 @@ tee -file $report_dir/6_final_area.rpt {report_design_area}
 unset_case_analysis [get_ports $scan_enable_port]
 tee -file $report_dir/6_final_electrical.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set_case_analysis 0 [get_ports $scan_enable_port]
-set used_pins [get_pins -of_objects [get_cells [dict keys $used]]]
+set used_logic [lmap name [dict keys $used] {
+  expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? [continue] : $name}
+}]
+set used_pins [get_pins -of_objects [get_cells $used_logic]]
 proc worst_slack {delay scene args} {
   tee -quiet -variable text [list report_checks -path_delay $delay -scenes $scene -format end {*}$args]
   set worst ""
@@ -263,6 +354,51 @@ foreach scene {slow fast} {
       flow_fail "the change misses [dict get {max setup min hold} $delay] in scene $scene through the spares"
     }
   }
+}
+
+# Behind an opened gate every flop must be clocked again, and a flop whose data pin left its tie
+# must show setup at SS and hold at FF. An enable on a function net has its own gating check.
+set gate_report [open $report_dir/6_eco_opened_gates.rpt w]
+foreach gate $opened {
+  set gate_name [$gate getName]
+  set enable_driver [net_driver [[$gate findITerm ENA] getNet]]
+  set enable_master [expr {$enable_driver eq "NULL" ? "none" : [[$enable_driver getMaster] getName]}]
+  puts $gate_report "$gate_name enable driven by $enable_master"
+  if {![string match TIEHI* $enable_master]} {
+    foreach scene {slow fast} delay {max min} {
+      set slack [worst_slack $delay $scene -to [get_pins $gate_name/ENA]]
+      puts $gate_report [format "  %s/ENA %s %s %.1f ps" $gate_name $scene [dict get {max setup min hold} $delay] $slack]
+      if {$slack < 0} {
+        flow_fail "the enable of $gate_name misses [dict get {max setup min hold} $delay] in scene $scene"
+      }
+    }
+  }
+  foreach flop [gated_flops $gate] {
+    set flop_name [$flop getName]
+    set clocks [get_property [get_pins $flop_name/CLK] clocks]
+    if {[llength $clocks] == 0} {
+      flow_fail "the timer sees no clock at $flop_name behind the opened gate $gate_name"
+    }
+    set data [[$flop findITerm D] getNet]
+    set data_driver [net_driver $data]
+    if {$data_driver ne "NULL" && [string match TIE* [[$data_driver getMaster] getName]]} {
+      puts $gate_report "  $flop_name clocked by [get_name $clocks], data pin on [$data getName]"
+      continue
+    }
+    foreach scene {slow fast} delay {max min} {
+      set slack [worst_slack $delay $scene -to [get_pins $flop_name/D]]
+      puts $gate_report [format "  %s/D %s %s %.1f ps" $flop_name $scene [dict get {max setup min hold} $delay] $slack]
+      tee -file $report_dir/6_eco_opened_gates_paths.rpt -append [list report_checks -path_delay $delay -scenes $scene \
+        -to [get_pins $flop_name/D] -format full_clock_expanded -digits 1]
+      if {$slack < 0} {
+        flow_fail "$flop_name behind $gate_name misses [dict get {max setup min hold} $delay] in scene $scene"
+      }
+    }
+  }
+}
+close $gate_report
+if {[llength $opened] > 0} {
+  puts [exec cat $report_dir/6_eco_opened_gates.rpt]
 }
 
 # GDS and picture
