@@ -25,7 +25,11 @@ probe of the grade's release run found (run 012). R34 to R41 are from the
 review of the spare plan of release 1.3, which read the plan and its scripts
 against release 1.1's run record and the build of run 013, working cases of a
 later metal-only fix through them with small scripts over the built DEF and
-netlists, and without running the router or the sign-off.
+netlists, and without running the router or the sign-off. G1 to G3 are from
+the review of the order for release 1.4 (spare flops behind spare clock
+gates) before it was taken up, and R42 to R51 from the review of the release
+1.4 section of the spare plan, which read it against release 1.3's records,
+its scripts and the first changes to them, without running a tool.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -532,4 +536,135 @@ from 12 to 20 against the fixed schedule by reading.
        ``make signoff-spares-eco`` runs the scan shift and four-state checks
        on the rehearsal's netlist.
      - ``make signoff-spares-eco`` (run 013)
+     - fixed
+   * - G1
+     - Named ``spare_*``, the spare clock gates fall under the spread
+       check's prefix and its count against the mix, which then fails at
+       once; meeting 20 um with gates would take 25 to 32 of them, against
+       the 19 cells that the 2% bar leaves over release 1.3's 750.
+     - serious
+     - The 20 um rule and the mix count apply to the mix's eleven types
+       only; the gates are left out by name (``--skip``), counted beside
+       them (ten ``ICGx1_ASAP7_75t_R``), and placed by branch length. The
+       whole is 760 cells.
+     - ``make spares-gated-spread`` and ``make spares-gated-gates`` on
+       release 1.4 (run 015); the gate and skip cases of
+       ``make spares-cases``
+     - fixed
+   * - G2
+     - Release 1.3 rose 0.343 mW at full load but 0.26 mW at partial and
+       idle load, so about 0.08 mW came from the new tree, hold repair and
+       routing. A block-level cap of 0.05 mW would judge the new layout, not
+       the spares.
+     - serious
+     - The cap applies to the spares' own power, summed per instance (spare
+       cells, gates, ties, and tree cells that clock only spares) in each
+       run; the block's figures and ratios are reported beside releases 1.1
+       and 1.3.
+     - the power check with ``POWER_SPARES`` on releases 1.3 and 1.4
+       (run 015)
+     - fixed
+   * - G3
+     - A gate opened by a tie-high may pass no rising edge in a timer, so the
+       ECO stage's stop on setup and hold through the spares would not see
+       the opened flop.
+     - serious
+     - For each flop behind a gate that it opens, the stage requires the
+       flow's timer to see a clock there and, where the data pin left its
+       tie, shows setup at SS and hold at FF ending at it, or stops. The
+       flow's timer passes the clock through a gate opened by a tie-high
+       (probe of run 015), and the rehearsal's sign-off times it as well.
+     - ``make spares-gated-eco`` and its sign-off (run 015)
+     - fixed
+   * - R42
+     - While a spare gate is closed the flow's timer sees no clock at its
+       flops, so neither the tree's balancing nor hold repair looks at their
+       arrival. A later fix with a short path into a spare flop meets that
+       arrival as it is, and may miss hold with nothing left to repair.
+     - serious
+     - The spare flops' branches are built after the main trees, small and
+       unbalanced; the ECO stage shows setup at SS and hold at FF at each
+       taken flop behind an opened gate and stops on a miss; the cluster's
+       spare delay cell can pay for hold. The plan says so.
+     - the rehearsal's stage and sign-off (run 015)
+     - fixed, the risk stays listed
+   * - R43
+     - A gate opened to a net of the function has its own enable check, which
+       a stop on paths through the spares and at the flop's data pin does not
+       see.
+     - serious
+     - The stage times the gate's enable at SS and FF whenever it is not on a
+       tie-high, and stops on a miss; the plan asks for the tie-high and an
+       enable built in front of the data pin.
+     - ``flow/spare_eco.tcl``; not exercised, since the rehearsal opens its
+       gate with the tie-high
+     - fixed
+   * - R44
+     - The flow's exemption for registers behind a gate whose enable is on a
+       tie-low took any clock gate, so a functional gate whose enable had
+       folded to 0 would unclock real registers and pass.
+     - serious
+     - Only gates that ``closed_gate_names`` matches are exempt, and only
+       release 1.4's settings set it (``spare_*_cg``).
+     - flow case ``closed_function_gate`` in ``make flow-checks-test``
+     - fixed
+   * - R45
+     - Off the chains, the spare flops and gates are untested by scan, a
+       taken spare flop is a non-scan register, and stitching it in later
+       makes one chain two flops longer than the shortest.
+     - serious
+     - The plan lists the cost; the scan check fails a listed spare flop
+       whose output drives anything while it is off the chains, so a fix
+       that uses one must stitch it or say why not.
+     - case ``scan_spare_output_used`` in the scan cases
+     - open, listed
+   * - R46
+     - The rehearsal's taken spare flop keeps its output open, so neither
+       equivalence nor scan observes it; the rehearsal shows only that the
+       opened gate clocks it and that its data pin is timed.
+     - minor
+     - Said in the plan and the run record.
+     - the rehearsal's record (run 015)
+     - open, listed
+   * - R47
+     - The scan check's list of flops allowed off the chains would also pass
+       a listed spare flop that a fix had wired into the function.
+     - minor
+     - A listed flop passes only with ``SI`` and ``SE`` on a tie-low and its
+       output without a load.
+     - case ``scan_spare_output_used``
+     - fixed
+   * - R48
+     - A closed gate's clock pin still switches, so the ten gates might take
+       much of the 0.05 mW cap; a default activity on the gated nets would
+       count their flops as clocked.
+     - minor
+     - Measured per instance from the simulation of the final netlist, which
+       gives the gated nets their own activity.
+     - the power check on release 1.4 (run 015)
+     - fixed
+   * - R49
+     - ``SE`` of the gates on the scan enable adds ten loads to that net and
+       serves only to load the spare flops with 0 in shift.
+     - minor
+     - Kept, since the order asks the test enable to follow scan enable;
+       repair buffers the net as it does the rest of it.
+     - ``make spares-gated-gates`` (run 015)
+     - kept
+   * - R50
+     - One gate clocks a whole column, so a fix that opens it to a function
+       net gates all five flops with that net.
+     - minor
+     - The plan opens gates with the tie-high and builds enables from spare
+       AOI21 or OAI21 in front of the data pin.
+     - the plan
+     - fixed
+   * - R51
+     - Nothing held the gates to their number and flops, since they carry no
+       ``dont_touch``.
+     - minor
+     - The spread check counts exactly ten gates, and the gate check wants
+       exactly five flops behind each.
+     - ``make spares-gated-spread`` and ``make spares-gated-gates`` (run
+       015); case ``gates_per_gate_short``
      - fixed

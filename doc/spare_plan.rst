@@ -317,10 +317,10 @@ release 1.4's spare flops leave the chains. This departs from release 1.3,
 whose spare flops shift, and from the first plan for this release, which
 kept them shifting.
 
-* The chains are release 1.1's again, with their ports and order: sixteen
-  chains, fifteen of 481 or 482 flops on ``clk`` and one of 50 on
-  ``cfg_clk``, within one flop of each other, and the scan outputs driven as
-  in release 1.1. ``scan_out*`` therefore leaves the frozen check's
+* The chains are release 1.1's again, with their ports, order and lengths
+  (sixteen chains, fifteen on ``clk`` within one flop of each other and one
+  of 50 on ``cfg_clk``), and the scan outputs are driven as in release
+  1.1. ``scan_out*`` therefore leaves the frozen check's
   ``except``.
 * Each spare flop has ``D``, ``SI`` and ``SE`` on its cluster's tie-low and
   ``QN`` open. It has no timed path while its gate is closed, and none that a
@@ -333,6 +333,13 @@ kept them shifting.
 * A fix that takes a spare flop gets a non-scan register unless the same
   change also stitches it into a chain, which is metal-only but lengthens that
   chain by one and changes its patterns (release 1.3's fix also changed them).
+  A non-scan register in the function is an unknown for capture patterns
+  until the tester loads it through the function, and the scan check fails a
+  listed spare flop whose output drives anything while it is off the chains,
+  so such a fix must stitch it or extend the list with a reason.
+* The fifty spare flops and the ten gates are not tested by scan in release
+  1.4, where release 1.3 shifted its spare flops. A defective spare is found
+  only when a fix uses it.
 
 The spare clock gates
 ---------------------
@@ -354,16 +361,26 @@ The spare clock gates
   by the same row and site search as the clusters, and legalization moves
   the cells that stood there. Release 1.1's tree has leaf buffers over the
   whole core, so the branch from the nearest leaf to a gate is short wherever
-  the gate stands; from the middle of its column the gated net reaches its
-  five flops within about half the core's height, where from the tree's root
-  it would cross half the core.
-* Tree: the gates carry no ``dont_touch``, so the tree builder treats them as
-  it treats the functional gates: a gate's ``CLK`` is a sink of ``clk``'s
-  tree and its output net gets a tree of its own. Ten sinks join a tree of
-  about 7,300, so insertion delay and skew at the functional flops should
-  barely move; the spare flops have no timed path while closed, so their own
-  arrival binds nothing. Hold at FF is judged on the result against release
-  1.1's +6.7 ps (release 1.3: +7.5 ps).
+  the gate stands, since flops fill the core and the tree is built anew
+  over them as release 1.3's was; from the middle of its column the gated
+  net reaches its five flops within about half the core's height, where
+  from the tree's root it would cross half the core.
+* Tree: the gates carry no ``dont_touch``, so the tree builder sees them as
+  it sees the functional gates, with each gate's ``CLK`` a sink of ``clk``'s
+  tree. In the first build of run 015 the builder also balanced the gated
+  branches below them against the rest, and padded the functional branches
+  to the spare flops' later arrival: 688 leaf buffers against release 1.3's
+  601, a latency of 309 to 343 ps against 297 to 320, and 0.26 mW more idle
+  power than release 1.1. The flops behind closed gates therefore leave the
+  builder's view while it builds the main trees, and each gated net then
+  gets a small tree of its own (one buffer, a slew of at most 30 ps at SS),
+  which nothing balances: 599 leaf buffers and a latency of 299 to 324 ps.
+  While its gate is closed the flow's timer sees no clock at a spare flop, so
+  neither hold repair nor skew reports look at it, and a later fix meets its
+  arrival as it is: about 50 ps below the gate, later than the functional
+  flops around it. The ECO stage times the new paths at the flop and stops on
+  a miss, and the cluster's spare delay cell can pay for hold. Hold at FF is
+  judged on the result against release 1.1's +6.7 ps (release 1.3: +7.5 ps).
 * Enables: ``ENA`` on the tie-low of the column's middle cluster, which also
   holds that cluster's spare inputs, and nothing else, with no reset term. A
   closed gate is one whose enable net has a tie-low for its only driver.
@@ -404,7 +421,11 @@ Opening a gate in the ECO stage
 Moving a gate's ``ENA`` from its tie-low to the cluster's tie-high (``connect
 spare_c07_cg ENA spare_c07_r2_high``), or to a net of the function that is
 not a reset, is a metal-only change in the change-list language of release
-1.3's stage. The stage stops if a spare flop that the change takes (any of its
+1.3's stage. A gate opened to a function net would gate all five flops of
+its column with that net, so a fix opens a gate with the tie-high and builds
+any enable it needs from a spare AOI21 or OAI21 in front of the flop's data
+pin; where an enable from the function is used, the stage times the gate's
+own enable check at SS and FF and stops on a miss. The stage stops if a spare flop that the change takes (any of its
 pins moved off a tie) sits behind a gate whose enable is still on a tie-low.
 For each flop behind a gate that it opens, it reports the clock's arrival at
 SS and FF and, where the flop's data pin is off its tie, the setup path at SS
@@ -412,7 +433,9 @@ and the hold path at FF ending there; if the flow's timer shows no such path,
 the stage stops. The rehearsal of release 1.4 takes two spare logic cells of
 the fullest grid cell's cluster, as release 1.3's did, rewires that
 cluster's spare flop, and opens its column's gate; its own sign-off times the
-result, and its record gives the three power figures with the gate open.
+result, and its record gives the three power figures with the gate open. The
+taken spare flop's output stays open, so the rehearsal shows that the opened
+gate clocks it and that its data pin is timed, not that its value is used.
 
 Measures
 --------
@@ -421,5 +444,8 @@ The spares' own power is summed from per-instance power on the full, partial
 and idle runs' activity: the spare cells, the spare gates, the ties, and the
 clock-tree cells that drive only spare gates or spare flops. It is to be at
 most 0.05 mW in each run; release 1.3's is measured the same way beside it.
+A closed gate's clock pin still switches every cycle, so the ten gates are
+the larger part of what remains. The activity comes from the simulation of
+the final netlist, which also gives the gated nets their (zero) activity.
 The block's figures, setup and hold, gating share, counts, spread and LEF are
 compared with releases 1.1 and 1.3 in the run record.

@@ -94,3 +94,41 @@ pftau_spares_eco,setup_slack_ns,0.039101
 pftau_spares_eco,synth_cells,33253
 pftau_spares_eco,timed_endpoints,30358
 pftau_spares_eco,wire_length_um,224373
+pftau_spares_gated,bench_clusters,20
+pftau_spares_gated,bench_latency_cycles,98
+pftau_spares_gated,bench_region_candidates,44
+pftau_spares_gated,bench_region_cycles,52
+pftau_spares_gated,cell_area_um2,6146.05
+pftau_spares_gated,core_area_um2,12756.7
+pftau_spares_gated,die_area_um2,13279.9
+pftau_spares_gated,excepted_endpoints,1631
+pftau_spares_gated,exceptions,18
+pftau_spares_gated,hold_slack_ns,0.007118
+pftau_spares_gated,latency_at_16_clusters_cycles,90
+pftau_spares_gated,max_delays_ns,16.341
+pftau_spares_gated,period_ns,0.941
+pftau_spares_gated,power_mw,27.5157
+pftau_spares_gated,region_overhead_cycles,8
+pftau_spares_gated,setup_slack_ns,0.038362
+pftau_spares_gated,synth_cells,33253
+pftau_spares_gated,timed_endpoints,30256
+pftau_spares_gated,wire_length_um,222559
+pftau_spares_gated_eco,bench_clusters,20
+pftau_spares_gated_eco,bench_latency_cycles,98
+pftau_spares_gated_eco,bench_region_candidates,44
+pftau_spares_gated_eco,bench_region_cycles,52
+pftau_spares_gated_eco,cell_area_um2,6146.05
+pftau_spares_gated_eco,core_area_um2,12756.7
+pftau_spares_gated_eco,die_area_um2,13279.9
+pftau_spares_gated_eco,excepted_endpoints,1631
+pftau_spares_gated_eco,exceptions,18
+pftau_spares_gated_eco,hold_slack_ns,0.007118
+pftau_spares_gated_eco,latency_at_16_clusters_cycles,90
+pftau_spares_gated_eco,max_delays_ns,16.341
+pftau_spares_gated_eco,period_ns,0.941
+pftau_spares_gated_eco,power_mw,27.5358
+pftau_spares_gated_eco,region_overhead_cycles,8
+pftau_spares_gated_eco,setup_slack_ns,0.038362
+pftau_spares_gated_eco,synth_cells,33253
+pftau_spares_gated_eco,timed_endpoints,30258
+pftau_spares_gated_eco,wire_length_um,222562
