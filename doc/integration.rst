@@ -196,6 +196,90 @@ it puts a spare inverter and a spare NAND2 in front of a flop's data pin and a
 spare flop's data pin on the same net, without changing the function, and
 rerouted five nets (run 013).
 
+
+Release 1.4, spare flops behind spare clock gates
+=================================================
+
+Release 1.4 is release 1.3 with its fifty spare flops behind ten spare clock
+gates that are closed in functional mode, and off the scan chains. Function,
+ports, pins, pin order, outline, macro places, supply straps and LEF are
+release 1.1's, as for release 1.3, and the spare mix and its spread are
+release 1.3's. The figures are from run 015; run 016 signed release 1.4 off
+from a clean checkout (release notes, Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+     - Release 1.1
+   * - Setup and hold slack, SS and FF
+     - +38.4 ps, +7.1 ps
+     - +39.1 ps, +7.5 ps
+     - +34.5 ps, +6.7 ps
+   * - Full, partial and idle standard-cell power (TT)
+     - 7.485, 3.280, 0.727 mW
+     - 7.650, 3.433, 0.861 mW
+     - 7.307, 3.174, 0.600 mW
+   * - Partial load and idle against full load
+     - 43.82%, 9.71%
+     - 44.87%, 11.25%
+     - 43.44%, 8.21%
+   * - The spares' own power, each run
+     - 0.025 mW
+     - 0.192 mW
+     - none
+   * - Scan chains on ``clk``, on ``cfg_clk``
+     - 481 and 482 flops, 50
+     - 484 or 485 flops, 50
+     - 481 and 482, 50
+
+Which release with spares to take
+---------------------------------
+
+Release 1.4 is the one to take. Its spares cost 0.025 mW in every mode
+against release 1.3's 0.192 mW, and its partial load keeps 1.18 points to the
+45% bar against 0.13, so a fix that adds some activity still passes. Release
+1.3 keeps one advantage: its spare flops are scan chain links, so a fix that
+uses one gets a scan register, and a defective spare flop is found by scan
+before it is needed. In release 1.4 the spare flops and gates are not tested
+by scan, and a fix that takes a spare flop gets a non-scan register unless
+the same change stitches it into a chain.
+
+The spare clock gates
+---------------------
+
+Each column of the spare grid has one gate, ``spare_c<column>_cg``
+(``ICGx1_ASAP7_75t_R``), beside its middle cluster (row 2). It clocks the
+five spare flops of its column through ``spare_c<column>_gclk`` and a small
+tree of its own. Its enable is on the middle cluster's tie-low and its test
+enable on ``scan_en``, so it is closed in functional mode and open in scan
+shift, when its flops load 0. The spare flops have their data, scan input and
+scan enable pins on their cluster's tie-low and their outputs open. The hand-off
+list ``pftau_spares.csv`` includes the gates.
+
+To use a spare flop, a change list takes the flop and its column's gate and
+moves the gate's enable to the middle cluster's tie-high::
+
+   use spare_c07_r4_dff_0
+   use spare_c07_cg
+   connect spare_c07_r4_dff_0 D net_of SOME_FLOP D
+   connect spare_c07_cg ENA spare_c07_r2_high
+
+``make spares-gated-eco GATED_ECO_CHANGES=FILE`` applies it to release 1.4's
+routed database. The stage stops if a taken spare flop is still behind a
+closed gate, and for each flop behind a gate that it opens it requires the
+timer to see the clock and, where the data pin left its tie, setup at SS and
+hold at FF to pass. Opening a gate costs about 0.020 mW in each run, since
+its five flops clock again (rehearsal of run 015). An enable from the
+function would gate all five flops of the column, so build an enable in front
+of the data pin from a spare AOI21 or OAI21 instead. The spare flops are
+clocked about 50 ps below their gate, later than the functional flops around
+them, so a short new path into one can be tight for hold: the rehearsal's was
++8.8 ps at FF, and the cluster's spare delay cell can add more.
+
 Clocks
 ======
 

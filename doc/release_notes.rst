@@ -2,6 +2,243 @@
 Plover-PFTAU release notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with its fifty spare flops behind ten spare clock
+gates, closed in functional mode, so that the spares stop spending the
+partial-load margin. Function, ports, pins, pin order, outline, macros, supply
+mesh, clock period, cycle counts, the spare mix and its spread are release
+1.3's, and the LEF is release 1.1's. **It is signed off**: run 016 built commit
+48815ec from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``,
+and release 1.4 ended in SIGNOFF PASS with the release bars, beside releases
+1.0, 1.1, 1.2 and 1.3, with the project's own checks passing in the same
+command. The rehearsal of the metal-only ECO, which opens one spare clock
+gate, also ended in SIGNOFF PASS there, with its base layers kept; it is not
+a release.
+
+.. list-table::
+   :widths: 30 70
+
+   * - Version
+     - 1.4 (1.3 with its spare flops behind spare clock gates)
+   * - Block
+     - ``pftau``, ``CLUSTERS`` 20, five 64x64 register-file macros
+   * - Die, pins, macros, supply
+     - as release 1.1; the LEF is equal to release 1.1's
+   * - Function and testbench
+     - release 1.1's (``rtl/`` and ``tb/`` with the patches in ``eco/``),
+       unchanged
+   * - Spares
+     - release 1.3's 750 cells and ten spare clock gates, 760 cells, 1.98%
+       of release 1.1's 38,469 placed cells; every site within 17.3 um of
+       each type of the mix
+   * - Sign-off runs
+     - run 015 (``--record``) and run 016, a clean checkout of 48815ec with
+       the release bars; the rehearsal in both
+
+What changed and why
+--------------------
+
+Release 1.3's spare flops are free-running sinks of ``clk`` and cost 0.19 mW
+in every mode, which left partial load 0.13 points under its bar. In release
+1.4 each column of the spare grid has a spare clock gate
+(``ICGx1_ASAP7_75t_R``, ``spare_c<column>_cg``) beside its middle cluster,
+with its enable on that cluster's tie-low and its test enable on ``scan_en``,
+and the column's five spare flops behind it. A closed gate leaves its flops
+without a clock, and a flop without a clock launches no timed path, so a scan
+chain link after it would be untimed in functional mode, which the sign-off
+reports (probes of run 015). The spare flops therefore stay off the scan
+chains, which are release 1.1's again, with their data, scan input and scan
+enable pins tied low. The flops behind the closed gates stay out of the main
+clock trees, which the tree builder otherwise padded to their later arrival
+(run 015), and get small trees of their own. The spare plan (Plover-PFTAU
+release 1.3: spare cells and metal ECOs, section "Release 1.4") gives every
+decision with its reason, and the design review lists what the reviews found
+(G1 to G3, R42 to R51).
+
+``signoff/pftau_spares_gated.toml`` starts from release 1.1's routed layout and
+keeps its ports, pins, pin order, outline, logic and supply mesh, with only
+``spare_*`` in ``except``. The metal-only ECO stage opens a gate by moving its
+enable to the tie-high (``make spares-gated-eco``), and its rehearsal
+(``spares/rehearsal_gated.eco``, ``signoff/pftau_spares_gated_eco.toml``)
+opened one gate, took two spare logic cells and a spare flop, and kept the
+base layers.
+
+Measured results
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - 1.3
+     - Run
+   * - Setup slack, ``func``, SS
+     - 0 ps, and no worse than release 1.1's +34.5 ps
+     - +38.4 ps
+     - +39.1
+     - 015
+   * - Hold slack, both modes, FF
+     - 0 ps, and no worse than release 1.1's +6.7 ps
+     - +7.1 ps
+     - +7.5
+     - 015
+   * - Partial-load standard-cell power
+     - 45% of full load, and one point under it
+     - 43.82% (3.280 of 7.485 mW, TT)
+     - 44.87%
+     - 015
+   * - Idle standard-cell power
+     - 15% of full load
+     - 9.71% (0.727 mW, TT)
+     - 11.25%
+     - 015
+   * - The spares' own power, each run
+     - 0.05 mW
+     - 0.025 mW
+     - 0.192
+     - 015
+   * - Flops behind clock gates
+     - 90%, and release 1.1's 99.0%
+     - 99.04% (7,247 of 7,317)
+     - 98.4%
+     - 015
+   * - SLVT cells
+     - 32% or less
+     - 5.84%
+     - 5.87%
+     - 015
+   * - Spares, gates and ties
+     - 1% to 2% of 38,469
+     - 650 spares, 100 ties, 10 gates, 760 in all (1.98%)
+     - 750
+     - 015
+   * - Spread of each type of the mix
+     - 20 um from every site
+     - 17.3 um at most
+     - 17.3
+     - 015
+   * - Scan shift through every chain
+     - every chain shifts
+     - pass, 16 chains, 7,317 flops, the 50 spare flops off the chains
+     - pass
+     - 015
+   * - Four-state reset check, both reset orders
+     - no control output unknown after reset
+     - pass
+     - pass
+     - 015
+   * - Rehearsal with one gate open
+     - each power ratio within its bar
+     - 43.97% and 9.95%; opened flop +692 ps setup, +8.8 ps hold
+     - 
+     - 015
+
+What stays open
+---------------
+
+* The spare flops and gates are not tested by scan, and a fix that takes a
+  spare flop gets a non-scan register unless the same change stitches it into
+  a chain, which makes that chain one flop longer than the balance allows and
+  changes its patterns.
+* A spare flop is clocked about 50 ps below its gate, later than the
+  functional flops around it, and the tree never balanced it, so a short new
+  path into it is tight for hold (+8.8 ps in the rehearsal); the stage stops
+  on a miss and the cluster's spare delay cell can pay for hold.
+* A fix that needs a flop on ``cfg_clk`` or with a reset has no spare of its
+  kind, and a gate opened to a function net would gate all five flops of its
+  column.
+* Every item that release 1.1 leaves open stands, because release 1.4 keeps
+  release 1.1's logic and chain order.
+
+Views
+-----
+
+``make spares-gated-views`` builds the views of release 1.4 under
+``build/pftau_spares_gated/views`` and reads them back as release 1.1's; the
+LEF is equal to release 1.1's. ``pftau_spares.csv`` lists every spare cell and
+gate with its cell, placement origin, orientation and status. The manifest of
+run 016's views:
+
+.. Generated by checks/view_manifest.py from the views folder. Do not edit.
+
+The table lists every hand-off view with its size and SHA-256 digest. It is generated by
+``checks/view_manifest.py`` (``make manifest``) from the views that ``make views`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 66
+
+   * - file
+     - content
+     - bytes
+     - SHA-256
+   * - ``6_final.fast.spef``
+     - parasitics, fast corner
+     - 37065062
+     - ``8a2a9494b1b4828c05fe3a2c1acd06f4f09c61298ba3fe4350c80d85c684fc21``
+   * - ``6_final.gds``
+     - layout
+     - 59793658
+     - ``c270847f7f8c513ffe3d725ac12f97a02eddea2fa78c3834a0ea30a4755a89ad``
+   * - ``6_final.slow.spef``
+     - parasitics, slow corner
+     - 37065062
+     - ``8a2a9494b1b4828c05fe3a2c1acd06f4f09c61298ba3fe4350c80d85c684fc21``
+   * - ``6_final.v``
+     - netlist
+     - 4958498
+     - ``7b261add855fa52e3e83a018a876b0ee2055298863e4896c45d040d845170a99``
+   * - ``pftau.lef``
+     - abstract
+     - 43776
+     - ``75ff7b0865e21d09618672813dde2a429ff57bc76a40212bd1aaeafed8881368``
+   * - ``pftau_FF.lib``
+     - timing model, FF corner
+     - 580742
+     - ``237ef9838075e4086bd53ae217b009ceb128d37dfab1ae052ac8b9a136d09032``
+   * - ``pftau_SS.lib``
+     - timing model, SS corner
+     - 599929
+     - ``a6905acc85d3fa64764954655cbd44ea94f24a97b46965825be730b1341f9215``
+   * - ``pftau_TT.lib``
+     - timing model, TT corner
+     - 592472
+     - ``bfb593259e7d7eecbcc6aafebfd4a1c60210b9ab63649066fdcc3c6848095d3b``
+   * - ``pftau_common.sdc``
+     - constraints
+     - 3172
+     - ``60c46a9eaf3c14632c6aab4eb3d7ae5f6a2d7b37077bef4b9d691174e0aa4b5c``
+   * - ``pftau_func.sdc``
+     - constraints
+     - 1947
+     - ``174979091da98fecdf5267296cb19eb3be498416a4f84c21ec4799058b0b29a3``
+   * - ``pftau_pins.csv``
+     - pin order
+     - 9864
+     - ``b4d719939262fd811fc90d508d3a4ca3ade35ed9a833f7ba6eeb5f518ddefe4f``
+   * - ``pftau_ports.sdc``
+     - constraints
+     - 571
+     - ``004b461f260fd7e29716a39e46909ca3273e8ba438c32bb925768be32295c326``
+   * - ``pftau_shift.sdc``
+     - constraints
+     - 1883
+     - ``9e65b3d5b9306183e43316a043f8b4110d0e0ac7f58584862289e0847074557b``
+   * - ``pftau_spares.csv``
+     - spare cells
+     - 46883
+     - ``29acdf6f83d761f135f89adb34e1fef062fc298b5200991964170b87e6e0f600``
+
+Releases 1.0, 1.1, 1.2 and 1.3 are still rebuilt and signed off by ``make
+signoff`` ahead of release 1.4, each as its own notes below describe. In run
+016 their final netlists kept the checksums of runs 007, 009, 010 and 013,
+and all four passed the release bars again.
+
 Release 1.3
 ===========
 

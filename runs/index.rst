@@ -178,8 +178,34 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 7,311 (1.3)
      - Run 014: release 1.3 from a clean checkout
 
+   * - 015
+     - 20
+     - release 1.4 (spare flops behind spare clock gates) and its rehearsal
+       with one gate opened, both SIGNOFF PASS with ``--record``
+     - +38.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,317
+     - Run 015: release 1.4, spare flops behind spare clock gates, and its
+       rehearsal
+
+   * - 016
+     - 20
+     - release sign-off of 1.0, 1.1, the grade, release 1.3 and its
+       rehearsal, release 1.4 and its rehearsal; SIGNOFF PASS for all seven
+     - +38.4 (1.4)
+     - 0
+     - +7.1 (1.4)
+     - 0
+     - 0
+     - 7,317 (1.4)
+     - Run 016: release 1.4 from a clean checkout
+
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco``, of run 010 for ``pftau_1200`` and of
-run 013 for ``pftau_spares`` and ``pftau_spares_eco``,
+run 013 for ``pftau_spares`` and ``pftau_spares_eco`` and of run 015 for
+``pftau_spares_gated`` and ``pftau_spares_gated_eco``,
 written by the sign-off command's ``--record``. Run 005's record check compared against
 run 004's figures, and later runs compare against run 006's.
