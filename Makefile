@@ -823,3 +823,123 @@ signoff-spares-gated-eco: spares-gated-eco eco-src
 	SCAN_OFF_CHAIN='$(GATED_FLOPS)' $(MAKE) BUILD=$(GATED_ECO_BUILD) -o $(GATED_ECO_BUILD)/6_final.odb dft \
 	  DFT_NETLIST=$(GATED_ECO_BUILD)/6_final.v DFT_MACRO_MODEL=$(ECO_TB)/fakeregfile_64x64.sv
 endif
+
+# Release 1.5: the charged count takes only tracks of at least CHARGED_PT_MIN
+# A metal-only functional ECO on release 1.4's routed layout. The patches in eco_count/ apply after
+# those of eco/ to copies of rtl/, tb/ and model/ in the release's build folder. The change list
+# (eco_count/count.eco) takes spare cells of release 1.4 by new wires only, and the release signs
+# off on its own configuration, whose start is release 1.4's final layout.
+ifeq ($(BUILD),build/$(TOP))
+COUNT_BUILD := build/$(TOP)_count
+COUNT_SRC := $(COUNT_BUILD)/src
+COUNT_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco_count/*.patch))
+COUNT_RTL := $(addprefix $(COUNT_SRC)/,$(RELEASE_RTL))
+COUNT_TB := $(COUNT_SRC)/tb
+COUNT_DESIGN := eco_count/design.json
+COUNT_CONFIG := signoff/$(TOP)_count.toml
+COUNT_CHANGES ?= eco_count/count.eco
+COUNT_MAKE = $(MAKE) BUILD=$(COUNT_BUILD) RTL="$(COUNT_RTL)"
+COUNT_OLD := -o $(COUNT_BUILD)/6_final.odb -o $(COUNT_BUILD)/6_final.def
+COUNT_POWER_BENCH = $(COUNT_TB)/fakeregfile_64x64.sv $(COUNT_SRC)/rtl/$(TOP)_pkg.sv $(COUNT_SRC)/model/$(TOP)_model.sv \
+  $(COUNT_TB)/$(TOP)_tb.sv $(COUNT_TB)/$(TOP)_power_tb.sv
+COUNT_LIST := $(COUNT_BUILD)/views/$(TOP)_spares.csv
+
+.PHONY: count-src count-synth count count-survey count-equiv count-paths count-gates count-spread count-list count-power \
+  count-dft count-checks count-views count-lef-check count-picture count-bench count-sizes count-ci signoff-count
+
+# rtl/, tb/ and model/ with release 1.1's patches and then the count's
+$(COUNT_BUILD)/src.stamp: FORCE
+	$(call refresh,$@,$(RELEASE_RTL) $(wildcard tb/* model/*) $(COUNT_PATCHES),src)
+
+$(COUNT_SRC)/applied: $(COUNT_BUILD)/src.stamp
+	rm -rf $(COUNT_SRC)
+	mkdir -p $(COUNT_SRC)
+	cp -r rtl tb model $(COUNT_SRC)/
+	for patch in $(COUNT_PATCHES); do patch -d $(COUNT_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+count-src: $(COUNT_SRC)/applied
+
+# The patched RTL resynthesized with the release's script and settings, for equivalence
+$(COUNT_BUILD)/synth.v: $(COUNT_SRC)/applied FORCE
+	$(COUNT_MAKE) synth
+
+count-synth: $(COUNT_BUILD)/synth.v
+
+# The metal-only change on release 1.4's routed database
+$(COUNT_BUILD)/6_final.stamp: FORCE
+	$(call refresh,$@,$(GATED_BUILD)/6_final.def $(COUNT_CHANGES) flow/spare_eco.tcl flow/gds_merge.py \
+	  flow/image.tcl $(FLOW_COMMON) $(GATED_SETTINGS),count)
+
+$(COUNT_BUILD)/6_final.odb: $(COUNT_BUILD)/6_final.stamp
+	BUILD_DIR=$(COUNT_BUILD) FLOW_SETTINGS="$(GATED_SETTINGS)" SPARE_ECO_START=$(GATED_BUILD)/6_final.odb \
+	  SPARE_ECO_CHANGES=$(COUNT_CHANGES) $(PNR) flow/spare_eco.tcl 2>&1 | tee $(COUNT_BUILD)/6_final.log
+
+$(COUNT_BUILD)/6_final.def $(COUNT_BUILD)/6_final.v $(COUNT_BUILD)/6_final.gds: $(COUNT_BUILD)/6_final.odb
+
+count: spares-gated
+	$(MAKE) $(COUNT_BUILD)/6_final.odb
+
+# The registers of the change, their nets, slack and nearby spare clusters in release 1.4, for the plan
+count-survey: spares-gated
+	@mkdir -p $(COUNT_BUILD)
+	BUILD_DIR=$(GATED_BUILD) FLOW_SETTINGS="$(GATED_SETTINGS)" $(PNR) flow/count_survey.tcl > $(COUNT_BUILD)/survey.log 2>&1 \
+	  || { tail -20 $(COUNT_BUILD)/survey.log >&2; exit 1; }
+	grep '^survey' $(COUNT_BUILD)/survey.log
+
+# Own checks on release 1.5: equivalence with the resynthesized patched RTL, the paths through the
+# new logic, every spare clock gate still closed, the remaining spares' reach and hand-off list,
+# power from the patched power bench with the spares' own share, and scan with the spare flops off
+# the chains
+count-equiv: count count-synth
+	$(COUNT_MAKE) $(COUNT_OLD) -o $(COUNT_BUILD)/synth.v equiv EQUIV_NETLIST=$(COUNT_BUILD)/6_final.v
+
+count-paths: count
+	grep -E 'worst|router|spares|nets' $(COUNT_BUILD)/reports/6_final_summary.rpt
+	$(COUNT_MAKE) $(COUNT_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_count/parasitics/SS.spef
+
+count-gates: count
+	$(VIEW_PYTHON) checks/spare_gates.py $(COUNT_BUILD)/6_final.def --lef $(SPARES_LEFS) --flops '$(GATED_FLOPS)' \
+	  --gates '$(GATED_GATES)' --flops-per-gate $(GATED_PER_GATE) --report $(COUNT_BUILD)/spare_gates.rpt
+
+count-power: count count-src
+	POWER_SPARES=spare_ $(COUNT_MAKE) $(COUNT_OLD) power-checks POWER_STAGE=6_final \
+	  POWER_SPEF=$(COUNT_BUILD)/6_final.slow.spef POWER_BENCH="$(COUNT_POWER_BENCH)"
+
+count-dft: count count-src
+	SCAN_OFF_CHAIN='$(GATED_FLOPS)' $(COUNT_MAKE) $(COUNT_OLD) dft DFT_NETLIST=$(COUNT_BUILD)/6_final.v \
+	  DFT_MACRO_MODEL=$(COUNT_TB)/fakeregfile_64x64.sv
+
+# Hand-off views, read back, with the LEF equal to release 1.1's
+count-views: count eco
+	$(ECO_MAKE) $(ECO_OLD) views
+	$(COUNT_MAKE) $(COUNT_OLD) views
+	$(COUNT_MAKE) views-check
+	$(MAKE) count-list
+	$(COUNT_MAKE) manifest
+	$(MAKE) count-lef-check
+
+count-lef-check:
+	checks/same_lef.py $(ECO_BUILD)/views/$(TOP).lef $(COUNT_BUILD)/views/$(TOP).lef
+
+count-picture: count
+	$(COUNT_MAKE) $(COUNT_OLD) picture PICTURE_FILE=doc/images/pftau_count_layout.png
+
+# The patched bench and its runs at the other CLUSTERS values, on the patched RTL; CI leaves out
+# the mutants
+count-bench: count-src
+	signoff run $(COUNT_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/count_bench
+
+count-sizes: count-src
+	tests/sizes/run_sizes.py --design $(COUNT_DESIGN) --clusters $(SIZES_CLUSTERS) \
+	  --macro-model $(COUNT_TB)/fakeregfile_64x64.sv --cell-model $(SIZES_CELL_MODEL) --out $(COUNT_BUILD)/sizes
+
+count-ci: count-src
+	$(MAKE) count-bench BENCH_CHECKS=lock,design,bench,coverage
+	$(MAKE) count-sizes
+
+# Sign-off of release 1.5, whose start is release 1.4's final layout
+signoff-count: count count-synth
+	signoff run $(COUNT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) count-equiv count-checks count-views
+endif

@@ -278,7 +278,8 @@ sorter must take a word in every cycle in which ``tau_valid`` is high.
    * - [52]
      - 1 when the seed is present
    * - [55:53]
-     - charged count, 0 to 7 (release 1.1). Release 1.0 sends zero.
+     - charged count, 0 to 7 (release 1.1). From release 1.5 only tracks of
+       at least 2 GeV count. Release 1.0 sends zero.
    * - [63:56]
      - zero
 
@@ -317,7 +318,9 @@ with truncation and saturation as stated.
    below ``ISO_DR2``. The seed counts in its own signal sum.
 6. The charged count is the number of kept tracks with ``d`` at or below the
    seed's radius, the seed included, saturated at 7. Neutral candidates never
-   count. Release 1.0 sends zeros in its place.
+   count. From release 1.5 a track counts only when its pT is at least
+   ``CHARGED_PT_MIN`` = 8 (2 GeV), the seed under the same rule. Releases 1.1
+   to 1.4 count every such track, and release 1.0 sends zeros in its place.
 
 For example, with ``ISO_DR2`` = 1000, a seed of pT 40 at eta 0, phi 0 (radius
 324) and a candidate at eta 40, phi 0, the difference +40 clamps to 31 and
@@ -328,7 +331,8 @@ give -40, clamped to -32, and ``d`` = 1024, which is not counted.
 As an example of the count, take a seed of pT 400 (radius 64) with two more
 tracks at ``d`` = 1 and 64, one at ``d`` = 65 and a cluster at ``d`` = 2. Its
 word carries a charged count of 3. With eight more tracks inside the radius it
-would carry 7.
+would carry 7. In release 1.5, if the track at ``d`` = 1 has pT 7 and the one
+at ``d`` = 64 has pT 8, the count is 2, and the signal sum still takes both.
 
 Register port
 =============

@@ -229,6 +229,18 @@ example, a seed with two other tracks and a cluster inside its radius counts
 slot read as charged by its slot number, and the count is loaded on the first
 slot like the sums and shares their clock gate.
 
+From release 1.5 a track counts only when its pT is at least
+``CHARGED_PT_MIN``, a constant of the design at 8 (2 GeV), and not a register.
+Soft tracks in the cone, most of them from pile-up, would otherwise lift a
+three-prong tau into the four-or-more class of the identification after the
+sorter, which wants the count of tracks above 2 GeV. A softer track still
+adds its pT to the signal sum. The seed counts under the same rule, so at the
+default ``SEED_PT_MIN`` of 20 every seed counts itself, and a seed under 8,
+possible only with ``SEED_PT_MIN`` written below 8, does not. The cut sits on
+the charged tag of the add stage (``add_charged``), which then reads
+``distance_charged`` and ``distance_pt >= CHARGED_PT_MIN``, so the six lanes
+share it. Releases 1.1 to 1.4 count every kept track in the cone.
+
 The tau word of lane *k* holds the signal sum in [15:0], the isolation sum in
 [31:16], the seed's eta in [41:32] and phi in [51:42], a 1 in bit 52, and the
 charged count in [55:53]. Release 1.0 sends zeros in [55:53]. Bits [63:56] are
