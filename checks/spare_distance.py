@@ -19,6 +19,7 @@ ROW = re.compile(r"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
 COMPONENT_HEAD = re.compile(r"-\s+(\S+)\s+(\S+)")
 PLACEMENT_WORD = re.compile(r"\+\s*(?:PLACED|FIXED|FIRM|COVER)\b")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+CLUSTER = re.compile(r"(c\d+(?:_r\d+)?)_")
 
 
 class CheckFailure(Exception):
@@ -270,6 +271,53 @@ def master_count(text):
     return master, int(count)
 
 
+def read_states(arguments):
+    # Imported only here, so that a run without --free-only reads no nets
+    sys.dont_write_bytecode = True
+    import spare_state
+    try:
+        return spare_state.read_states(arguments.def_file, arguments.lef, arguments.prefix)
+    except spare_state.CheckFailure as error:
+        raise CheckFailure(str(error)) from None
+
+
+def split_used(arguments, spares, name, output):
+    """The used spares, counted by master, and the clusters left without a free spare of a master."""
+    states = read_states(arguments)
+    unknown = sorted(instance for instance in spares if instance not in states)
+    if unknown:
+        raise CheckFailure(f"{unknown[0]} has no state: the nets of {name} do not name it")
+    used = {instance: spare["master"] for instance, spare in spares.items() if states[instance]["state"] == "used"}
+    by_master = {}
+    for master in used.values():
+        by_master[master] = by_master.get(master, 0) + 1
+    counts = ", ".join(f"{master} {by_master[master]}" for master in sorted(by_master)) or "none"
+    output(f"spare_distance: used, left out by --free-only: {len(used)} instances, {counts}")
+    for instance in sorted(used):
+        output(f"spare_distance: used: {instance}: {states[instance]['reason']}")
+    if arguments.used_expect:
+        expected = dict(arguments.used_expect)
+        wrong = [f"{master} {by_master.get(master, 0)} (expected {expected.get(master, 0)})"
+                 for master in sorted(set(expected) | set(by_master))
+                 if by_master.get(master, 0) != expected.get(master, 0)]
+        if wrong:
+            raise CheckFailure(f"{name} has used spares of the wrong count: {', '.join(wrong)}")
+
+    # Free spares of each master in each cluster
+    free = {}
+    for instance, spare in spares.items():
+        cluster = CLUSTER.match(instance[len(arguments.prefix):])
+        if not cluster:
+            raise CheckFailure(f"{instance} is not named {arguments.prefix}c<column>_r<row>_<role>, "
+                               f"so its cluster is unknown")
+        clusters = free.setdefault(spare["master"], {})
+        key = arguments.prefix + cluster.group(1)
+        clusters[key] = clusters.get(key, 0) + (instance not in used)
+    emptied = {master: sorted(cluster for cluster, count in clusters.items() if not count)
+               for master, clusters in free.items()}
+    return used, by_master, {master: clusters for master, clusters in emptied.items() if clusters}
+
+
 def check(arguments, output):
     macros, sites = read_lef_sizes(arguments.lef)
     units, rows, spares = read_def(arguments.def_file, arguments.prefix)
@@ -304,6 +352,13 @@ def check(arguments, output):
         if not spares:
             raise CheckFailure(f"{name} has no instance named {arguments.prefix}* outside --skip")
 
+    # Spares taken by a change are counted apart
+    if arguments.free_only:
+        used, used_by_master, emptied = split_used(arguments, spares, name, output)
+        spares = {instance: spare for instance, spare in spares.items() if instance not in used}
+        if not spares:
+            raise CheckFailure(f"{name} has no free instance named {arguments.prefix}*")
+
     # Instance centres by master, in half database units
     centres = {}
     for instance, spare in sorted(spares.items()):
@@ -317,7 +372,8 @@ def check(arguments, output):
         centres.setdefault(spare["master"], []).append((2 * spare["x"] + width, 2 * spare["y"] + height))
     absent = [master for master in arguments.require if master not in centres]
     if absent:
-        raise CheckFailure(f"{name} has no instance of {', '.join(absent)} named {arguments.prefix}*")
+        free = "free " if arguments.free_only else ""
+        raise CheckFailure(f"{name} has no {free}instance of {', '.join(absent)} named {arguments.prefix}*")
 
     # Repair may resize a spare flop, which leaves its type short
     if arguments.expect:
@@ -331,6 +387,9 @@ def check(arguments, output):
     notes = []
     lines = site_lines(rows, sites, units, notes)
     scale = 2 * units
+    if arguments.free_only:
+        free_only(arguments, output, name, rows, lines, notes, centres, used_by_master, emptied, scale)
+        return
     output(f"spare_distance: {name}, {len(rows)} rows, {sum(line[3] for line in lines)} sites, "
            f"{len(spares)} instances named {arguments.prefix}*, limit {arguments.limit} um")
     for note in notes:
@@ -352,20 +411,67 @@ def check(arguments, output):
            f"{len(centres)} spare masters")
 
 
+def free_only(arguments, output, name, rows, lines, notes, centres, used, emptied, scale):
+    """The table of the free spares, with the used ones counted beside them; the limit is optional."""
+    bar = f"limit {arguments.limit} um" if arguments.limit else "reported, no bar"
+    output(f"spare_distance: {name}, {len(rows)} rows, {sum(line[3] for line in lines)} sites, "
+           f"{sum(map(len, centres.values()))} free instances named {arguments.prefix}* and "
+           f"{sum(used.values())} used left out, {bar}")
+    for note in notes:
+        output(f"spare_distance: note: {note}")
+    output(f"{'master':28s} {'free':>5s} {'used':>5s} {'worst_um':>9s} {'at_x_um':>9s} {'at_y_um':>9s}")
+
+    failures = []
+    for master in sorted(set(centres) | set(used)):
+        if master not in centres:
+            output(f"{master:28s} {0:5d} {used[master]:5d} {'-':>9s} {'-':>9s} {'-':>9s}  none free")
+            if arguments.limit:
+                failures.append(f"{master} has no free spare left")
+            continue
+        distance, x, y = farthest_site(lines, centres[master])
+        over = arguments.limit is not None and distance > arguments.limit * scale
+        output(f"{master:28s} {len(centres[master]):5d} {used.get(master, 0):5d} {distance / scale:9.3f} "
+               f"{x / scale:9.3f} {y / scale:9.3f}{'  over' if over else ''}")
+        if over:
+            failures.append(f"{master} is {distance / scale:.3f} um from the site at "
+                            f"({x / scale:.3f}, {y / scale:.3f}), over the {arguments.limit} um limit")
+
+    # Clusters that a change emptied of a master
+    for master in sorted(emptied):
+        output(f"spare_distance: no free {master} left in {', '.join(emptied[master])}")
+    if not emptied:
+        output("spare_distance: every cluster keeps a free spare of each master that it had")
+
+    if failures:
+        raise CheckFailure("; ".join(failures))
+    if arguments.limit:
+        output(f"spare_distance: PASS: every site is within {arguments.limit} um of a free spare of each of "
+               f"{len(centres)} spare masters")
+    else:
+        output(f"spare_distance: PASS: worst distance to a free spare of each of {len(centres)} spare masters "
+               f"reported, no bar")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--require", nargs="+", default=[], metavar="MASTER")
-    parser.add_argument("--limit", type=limit_um, required=True, help="um")
+    parser.add_argument("--limit", type=limit_um, help="um; may be left out with --free-only")
     parser.add_argument("--expect", nargs="+", default=[], type=master_count, metavar="MASTER=COUNT")
     parser.add_argument("--skip", nargs="+", default=[], metavar="GLOB")
     parser.add_argument("--skip-expect", nargs="+", default=[], type=master_count, metavar="MASTER=COUNT")
+    parser.add_argument("--free-only", action="store_true", help="measure the spares that no change has taken")
+    parser.add_argument("--used-expect", nargs="+", default=[], type=master_count, metavar="MASTER=COUNT")
     parser.add_argument("--report")
     arguments = parser.parse_args()
+    if arguments.limit is None and not arguments.free_only:
+        parser.error("the following arguments are required: --limit")
     if arguments.skip_expect and not arguments.skip:
         parser.error("--skip-expect needs --skip")
+    if arguments.used_expect and not arguments.free_only:
+        parser.error("--used-expect needs --free-only")
 
     lines = []
 
