@@ -845,7 +845,7 @@ COUNT_POWER_BENCH = $(COUNT_TB)/fakeregfile_64x64.sv $(COUNT_SRC)/rtl/$(TOP)_pkg
 COUNT_LIST := $(COUNT_BUILD)/views/$(TOP)_spares.csv
 
 .PHONY: count-src count-synth count count-survey count-equiv count-paths count-gates count-spread count-list count-power \
-  count-dft count-checks count-views count-lef-check count-picture count-bench count-sizes count-ci signoff-count
+  count-dft count-checks count-views count-lef-check count-liberty-check count-picture count-bench count-sizes count-ci signoff-count
 
 # rtl/, tb/ and model/ with release 1.1's patches and then the count's
 $(COUNT_BUILD)/src.stamp: FORCE
@@ -894,13 +894,48 @@ count-survey: spares-gated
 count-equiv: count count-synth
 	$(COUNT_MAKE) $(COUNT_OLD) -o $(COUNT_BUILD)/synth.v equiv EQUIV_NETLIST=$(COUNT_BUILD)/6_final.v
 
+# Worst paths through the spares that the change takes, and from the pT flops through them, at SS
+# and FF with the sign-off's parasitics
+COUNT_USED_CELLS = $(shell awk '$$1 == "use" {print $$2}' $(COUNT_CHANGES))
+
 count-paths: count
 	grep -E 'worst|router|spares|nets' $(COUNT_BUILD)/reports/6_final_summary.rpt
+	for corner in SS FF; do \
+	  BUILD_DIR=$(COUNT_BUILD) FLOW_CORNERS="view $$corner" PATHS_CORNER=$$corner \
+	    PATHS_SPEF=build/signoff/$(TOP)_count/parasitics/$$corner.spef PATHS_CELLS="$(COUNT_USED_CELLS)" \
+	    PATHS_FROM='u_cone.distance_pt*' $(PNR) flow/eco_paths.tcl > $(COUNT_BUILD)/count_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(COUNT_BUILD)/count_paths_$$corner.log >&2; exit 1; }; \
+	  grep '^Worst' $(COUNT_BUILD)/count_paths_$$corner.log; \
+	done
 	$(COUNT_MAKE) $(COUNT_OLD) risk-paths RISK_SPEF=build/signoff/$(TOP)_count/parasitics/SS.spef
 
 count-gates: count
 	$(VIEW_PYTHON) checks/spare_gates.py $(COUNT_BUILD)/6_final.def --lef $(SPARES_LEFS) --flops '$(GATED_FLOPS)' \
 	  --gates '$(GATED_GATES)' --flops-per-gate $(GATED_PER_GATE) --report $(COUNT_BUILD)/spare_gates.rpt
+
+# The remaining spares: each type's worst distance to a free spare, reported without release 1.4's
+# bar, with the used ones counted apart by master and the emptied clusters named
+COUNT_USED := $(shell awk 'FNR == NR && /^set spare_mix/ {p = 1; next} FNR == NR && p && /^}/ {p = 0} \
+  FNR == NR && p {master[$$1] = $$2} FNR == NR {next} $$1 == "use" {split($$2, part, "_"); used[master[part[4]]]++} \
+  END {for (m in used) print m "=" used[m]}' $(SPARES_SETTINGS) $(COUNT_CHANGES))
+COUNT_FREE := $(shell awk -v clusters=$(SPARES_CLUSTERS) 'FNR == NR && /^set spare_mix/ {p = 1; next} \
+  FNR == NR && p && /^}/ {p = 0} FNR == NR && p {master[$$1] = $$2; free[$$2] = $$3 * clusters} \
+  FNR == NR && /^set spare_tie_(high|low)/ {free[$$3] = clusters} FNR == NR {next} \
+  $$1 == "use" {split($$2, part, "_"); free[master[part[4]]]--} END {for (m in free) print m "=" free[m]}' \
+  $(SPARES_SETTINGS) $(COUNT_CHANGES))
+
+count-spread: count
+	$(VIEW_PYTHON) checks/spare_distance.py $(COUNT_BUILD)/6_final.def --lef $(SPARES_LEFS) --prefix spare_ \
+	  --free-only --require $(SPARES_MASTERS) --expect $(COUNT_FREE) --used-expect $(COUNT_USED) \
+	  --skip '$(GATED_GATES)' --skip-expect $(GATED_MASTER)=$(GATED_COUNT) --report $(COUNT_BUILD)/spare_distance.rpt
+
+# The hand-off list with each spare's state, free or used, read back against the final DEF
+count-list: count
+	@mkdir -p $(dir $(COUNT_LIST))
+	$(VIEW_PYTHON) checks/spare_list.py write $(COUNT_BUILD)/6_final.def --prefix spare_ --state --lef $(SPARES_LEFS) \
+	  --out $(COUNT_LIST)
+	$(VIEW_PYTHON) checks/spare_list.py check $(COUNT_LIST) $(COUNT_BUILD)/6_final.def --prefix spare_ --state \
+	  --lef $(SPARES_LEFS)
 
 count-power: count count-src
 	POWER_SPARES=spare_ $(COUNT_MAKE) $(COUNT_OLD) power-checks POWER_STAGE=6_final \
@@ -910,17 +945,27 @@ count-dft: count count-src
 	SCAN_OFF_CHAIN='$(GATED_FLOPS)' $(COUNT_MAKE) $(COUNT_OLD) dft DFT_NETLIST=$(COUNT_BUILD)/6_final.v \
 	  DFT_MACRO_MODEL=$(COUNT_TB)/fakeregfile_64x64.sv
 
-# Hand-off views, read back, with the LEF equal to release 1.1's
+count-checks: count count-src
+	$(MAKE) count-paths count-gates count-spread count-list
+	$(MAKE) count-power count-dft
+
+# Hand-off views, read back, with the LEF equal to release 1.1's and the Liberty views' pins too
 count-views: count eco
 	$(ECO_MAKE) $(ECO_OLD) views
 	$(COUNT_MAKE) $(COUNT_OLD) views
 	$(COUNT_MAKE) views-check
 	$(MAKE) count-list
 	$(COUNT_MAKE) manifest
-	$(MAKE) count-lef-check
+	$(MAKE) count-lef-check count-liberty-check
 
 count-lef-check:
 	checks/same_lef.py $(ECO_BUILD)/views/$(TOP).lef $(COUNT_BUILD)/views/$(TOP).lef
+
+count-liberty-check:
+	for corner in SS TT FF; do \
+	  $(VIEW_PYTHON) checks/same_liberty_pins.py $(ECO_BUILD)/views/$(TOP)_$$corner.lib $(COUNT_BUILD)/views/$(TOP)_$$corner.lib \
+	    || exit 1; \
+	done
 
 count-picture: count
 	$(COUNT_MAKE) $(COUNT_OLD) picture PICTURE_FILE=doc/images/pftau_count_layout.png

@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 read_spef $spef_file
 
 # The ECO's cells and the registers of the count
-set new_cells [get_cells {eco_* u_cone.*_charged* u_cone.g_lane*charged* u_cone.tau_word?53?* u_cone.tau_word?54?* u_cone.tau_word?55?*}]
+set cell_patterns [flow_env PATHS_CELLS {eco_* u_cone.*_charged* u_cone.g_lane*charged* u_cone.tau_word?53?* u_cone.tau_word?54?* u_cone.tau_word?55?*}]
+set new_cells [get_cells $cell_patterns]
 if {[llength $new_cells] == 0} {
   flow_fail "no cell of the ECO in $build_dir/6_final.odb"
 }
@@ -36,3 +37,22 @@ set path [lindex $paths 0]
 puts [format "Worst %s slack through the ECO's %d cells at %s: %.1f ps, %s -> %s" \
   [dict get {max setup min hold} $delay] [llength $new_cells] $report_corner [get_property $path slack] \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+# Paths from given registers through the same cells, which a worse path elsewhere may hide
+set from_pattern [flow_env PATHS_FROM ""]
+if {$from_pattern ne ""} {
+  set from_cells [get_cells $from_pattern]
+  if {[llength $from_cells] == 0} {
+    flow_fail "no register matches $from_pattern"
+  }
+  report_checks -path_delay $delay -from $from_cells -through $new_pins -group_path_count 3 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report_file
+  set paths [find_timing_paths -path_delay $delay -from $from_cells -through $new_pins -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    flow_fail "no timed path from $from_pattern through the ECO's cells"
+  }
+  set path [lindex $paths 0]
+  puts [format "Worst %s slack from %s through the ECO's cells at %s: %.1f ps, %s -> %s" \
+    [dict get {max setup min hold} $delay] $from_pattern $report_corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}

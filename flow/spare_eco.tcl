@@ -83,6 +83,57 @@ foreach line $lines {
   lappend commands [list $where $words $line]
 }
 
+# A spare is free while its inputs rest on its cluster's ties and its output drives nothing. A
+# flop counts as free on its data pin alone, since release 1.3 chains the spare flops, and a clock
+# gate while its enable is on a tie-low.
+proc tie_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+  if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set master [[[lindex $drivers 0] getMaster] getName]
+  return [expr {[string match TIE* $master] ? $master : ""}]
+}
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+}
+proc spare_use {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set enable [$inst findITerm ENA]
+    if {![string match TIELO* [tie_driver $enable]]} {
+      return "its enable is on [net_name $enable]"
+    }
+    return ""
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set data [$inst findITerm D]
+    if {[tie_driver $data] eq ""} {
+      return "its data pin is on [net_name $data]"
+    }
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return "its output [[$iterm getMTerm] getName] drives [$net getName]"
+      }
+    } elseif {[tie_driver $iterm] eq ""} {
+      return "its input [[$iterm getMTerm] getName] is on [net_name $iterm]"
+    }
+  }
+  return ""
+}
+
 global_route -start_incremental
 set used {}
 foreach command $commands {
@@ -98,6 +149,10 @@ foreach command $commands {
       }
       if {[dict exists $used [$inst getName]]} {
         flow_fail "$where: [$inst getName] is used twice"
+      }
+      set in_use [spare_use $inst]
+      if {$in_use ne ""} {
+        flow_fail "$where: spare [$inst getName] is in use already: $in_use"
       }
       $inst setDoNotTouch 0
       dict set used [$inst getName] 1
