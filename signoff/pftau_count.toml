@@ -146,3 +146,19 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Bugs in the charged count's pT cut that the bench must catch
+[[fault]]
+patch = "eco_count/faults/count_cut_7.patch"
+build = "make count-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco_count/faults/count_cut_9.patch"
+build = "make count-src"
+fails = "bench"
+
+[[fault]]
+patch = "eco_count/faults/count_cut_strict.patch"
+build = "make count-src"
+fails = "bench"
