@@ -272,14 +272,15 @@ sizes:
 
 # CI: the bench and its runs at the other sizes, the flow through global placement, equivalence
 # of the placed netlist, the floorplan and scan checks with their bad inputs, the early
-# constraint run, release 1.1's patched bench, the grade's synthesis and constraints, and the spare
-# scripts on small layouts. The parts run three at a time to stay within CI's time.
+# constraint run, the patched benches of releases 1.1 and 1.5, the grade's synthesis and
+# constraints, and the spare scripts on small layouts. The parts run three at a time to stay
+# within CI's time.
 CI_JOBS := 3
 
 ci:
 	$(MAKE) -j $(CI_JOBS) ci-parts
 
-ci-parts: bench sizes equiv checks checks-test dft early eco-ci grade-ci spares-cases
+ci-parts: bench sizes equiv checks checks-test dft early eco-ci grade-ci spares-cases count-ci
 
 # Worst paths through the known risks, with the sign-off's slow-corner parasitics
 RISK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
@@ -300,6 +301,7 @@ signoff: final
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-spares
 	$(MAKE) signoff-spares-gated
+	$(MAKE) signoff-count
 
 clean:
 	rm -rf $(BUILD)
@@ -970,18 +972,19 @@ count-liberty-check:
 count-picture: count
 	$(COUNT_MAKE) $(COUNT_OLD) picture PICTURE_FILE=doc/images/pftau_count_layout.png
 
-# The patched bench and its runs at the other CLUSTERS values, on the patched RTL; CI leaves out
-# the mutants
+# The patched bench on the patched RTL; CI leaves out the mutants
 count-bench: count-src
 	signoff run $(COUNT_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/count_bench
 
+# make sizes runs release 1.5's RTL and bench at the other sizes too
 count-sizes: count-src
 	tests/sizes/run_sizes.py --design $(COUNT_DESIGN) --clusters $(SIZES_CLUSTERS) \
 	  --macro-model $(COUNT_TB)/fakeregfile_64x64.sv --cell-model $(SIZES_CELL_MODEL) --out $(COUNT_BUILD)/sizes
 
+sizes: count-sizes
+
 count-ci: count-src
 	$(MAKE) count-bench BENCH_CHECKS=lock,design,bench,coverage
-	$(MAKE) count-sizes
 
 # Sign-off of release 1.5, whose start is release 1.4's final layout
 signoff-count: count count-synth

@@ -45,16 +45,24 @@ lane's add term would give the same tau words but a different next state of
 The survey finds one flop of each, with no copies from synthesis, repair or
 release 1.1's ECO:
 
-================================ ===================== ==================== ===========================================
-register                         place (um)            data pin             output
-================================ ===================== ==================== ===========================================
-``u_cone.add_charged``           (126.87, 58.73)       NOR2 of             QN to the lanes' count terms and one hold
-                                                       ``distance_charged`` buffer
-                                                       and the core reset
-``u_cone.distance_pt[3]`` to     115.8 to 119.4,       from ``cast_pt``     QN to an inverter at x = 122 to 123 that
-``[13]``                         55.2 to 58.2                               drives ``add_pt`` (x = 139 to 153), and
-                                                                            the next scan flop
-================================ ===================== ==================== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 24 34
+
+   * - register
+     - place (um)
+     - data pin
+     - output
+   * - ``u_cone.add_charged``
+     - (126.87, 58.73)
+     - NOR2 of ``distance_charged`` and the core reset
+     - QN to the lanes' count terms and one hold buffer
+   * - ``u_cone.distance_pt[3]`` to ``[13]``
+     - 115.8 to 119.4, 55.2 to 58.2
+     - from ``cast_pt``
+     - QN to an inverter at x = 122 to 123 that drives ``add_pt`` (x = 139 to
+       153), and to the next scan flop (bits 4, 9 and 11 through a hold
+       buffer)
 
 So every pT bit is at hand in both polarities: inverted on the flop's QN net
 (which the change list names ``net_of u_cone.distance_pt[i] QN``) and true on
@@ -137,7 +145,7 @@ Wire and timing
 ===============
 
 Estimated from cell places by Manhattan distance, the new wires add about
-130 um: 40 um for the three QN and one true input of ``c06_r3`` and its output
+130 um: 40 um for the two QN and one true input of ``c06_r3`` and its output
 back to ``c07_r3``, 20 um for the true inputs of ``c08_r3`` (which stand on
 nets that pass it) and 16 um for its output, about 45 um inside ``c07_r3`` and
 to the pT nets beside it, and 6 um from the inverter to the tag's data pin.

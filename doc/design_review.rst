@@ -29,7 +29,14 @@ netlists, and without running the router or the sign-off. G1 to G3 are from
 the review of the order for release 1.4 (spare flops behind spare clock
 gates) before it was taken up, and R42 to R51 from the review of the release
 1.4 section of the spare plan, which read it against release 1.3's records,
-its scripts and the first changes to them, without running a tool.
+its scripts and the first changes to them, without running a tool. M1 to M4
+are from the review of the order for release 1.5 (the charged count's 2 GeV
+cut as a metal-only ECO) before it was taken up, and R52 to R56 from the
+review of release 1.5's plan and change list, which worked the order's cases
+through the plan, the RTL patch and the change list, checked each named net's
+polarity in release 1.4's netlist, evaluated the trial netlist's new gates
+for every pT pattern, and simulated copies of the bench and model on the
+patched RTL and the trial netlist, without running the sign-off.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -453,12 +460,19 @@ from 12 to 20 against the fixed schedule by reading.
        energy that pass the limit on purpose; the case came from the timing
        of a configuration write against the regions.
      - minor
-     - None yet. A run that writes a lower window factor above one and sends
-       a cluster whose scaled energy passes the limit would reach it at any
-       core period. The grade's patch may not add it, since it changes only
-       the clock generation and the ``cfg_reset`` tries.
-     - branch coverage still 95.97%, over its 90% bar (run 012)
-     - open
+     - A run that writes a lower window factor above one and sends a
+       cluster whose scaled energy passes the limit reaches it at any core
+       period. Release 1.5's bench has it: the ``operands`` run writes
+       ``LINK_WIN_LO`` = 40 and sends a cluster of ET 16383, whose lower
+       bound of 40957 is held at 16384, so the track of 10000 beside it must
+       stay unlinked (it would link if the bound were cut to 15 bits), and
+       checks the three signal sums. The benches of releases 1.0 to 1.4, the
+       grade's included, do not have it, since their patches are frozen with
+       their releases.
+     - branch coverage still 95.97%, over its 90% bar (run 012); the
+       ``operands`` run of release 1.5's bench, which fails on a copy of the
+       RTL without the clamp (run 017)
+     - closed for release 1.5's bench; open for releases 1.0 to 1.4
    * - R34
      - The rehearsal's change list named the nets that it rewired by the
        names that repair had given them (``net4000``). In the same build the
@@ -668,3 +682,98 @@ from 12 to 20 against the fixed schedule by reading.
      - ``make spares-gated-spread`` and ``make spares-gated-gates`` (run
        015); case ``gates_per_gate_short``
      - fixed
+   * - M1
+     - The RTL puts the cut in each lane's add term while the change list
+       rewires the data pin of the shared add-stage tag. With the tag at 1
+       and the distance-stage pT at 3, the RTL's next tag is 1 and the
+       netlist's is 0, so ``equiv`` and ``rtl``, which compare next states
+       register by register, fail on that register and on the count flops,
+       although the tau words agree.
+     - serious
+     - The RTL patch states the cut at exactly the register that the change
+       list rewires, ``add_charged``, named in the plan for both.
+     - the sign-off's ``equiv`` and ``rtl`` on release 1.5 (run 017)
+     - fixed
+   * - M2
+     - The eleven-bit OR and the AND with the tag need more two-input
+       reductions than one cluster holds, so the fix empties a type
+       somewhere; two emptied neighbours, or an emptied cluster of an edge
+       row, leave a site about 24 um from the next spare of that type.
+     - serious
+     - Each type is emptied in one interior cluster only (``c07_r3``), the
+       neighbours giving one NAND2 and one NOR2 each; the remaining spares'
+       worst distance is reported per type with the emptied cluster named,
+       and the 20 um rule stays release 1.4's.
+     - ``make count-spread`` on release 1.5's final DEF (run 017)
+     - fixed
+   * - M3
+     - The build copied only ``rtl/`` and ``tb/``, and the ECO's design file
+       and power bench read the model in place, so a model hunk would find
+       no file; left unpatched, the model fails the bench on any cone with a
+       track under pT 8, and the power bench stops on that error.
+     - serious
+     - Release 1.5's build copies ``model/`` too, and its design file, its
+       power bench and ``make count-sizes`` name the patched copy.
+     - the bench, ``make count-sizes`` and the power check of release 1.5
+       (run 017)
+     - fixed
+   * - M4
+     - The sign-off draws its mutants from each expression's text, so no
+       setting steers the draw onto the cut, and release 1.1's two known
+       survivors have no test that could kill them.
+     - serious
+     - The cut at 7, at 9 and as a strict comparison are planted as faults in
+       release 1.5's configuration, each caught by the bench; the draw must
+       still reach its bars, and the two survivors keep their recorded
+       reason.
+     - the sign-off's ``faults`` and ``mutants`` on release 1.5 (run 017)
+     - fixed
+   * - R52
+     - Release 1.5 had no model or bench patch. On the patched RTL the
+       unchanged model fails the ``workload`` run in ``[55:53]``, and with
+       the cut in the model, release 1.1's directed regions of soft tracks
+       (pT 4 to 10) expect 7, 7, 3, 1, 2 and 2 where the cut gives 4, 3, 1,
+       1, 1 and 1.
+     - serious
+     - ``eco_count/model.patch`` puts the cut in the model, and
+       ``eco_count/tb.patch`` gives the directed regions their new counts
+       and adds the cases at the cut.
+     - ``make count-bench`` and the sign-off's ``bench`` (run 017)
+     - fixed
+   * - R53
+     - A model that reads the cut from the RTL's package moves with it, so a
+       fault planted in the package (the cut at 7 or 9) moves the model too,
+       and the ``workload`` and ``random`` runs then see no difference.
+     - moderate
+     - The model keeps its own 2 GeV constant, and each directed case checks
+       its expected count by number as well as against the model.
+     - the sign-off's ``faults`` on release 1.5 (run 017)
+     - fixed
+   * - R54
+     - The stage's new stop on a spare already in use had no standing bad
+       input.
+     - moderate
+     - Seen to fail once on a bad list that takes a spare of release 1.5
+       again, and once on a list that names a function cell, with the lines
+       in the run record. The order keeps such cases out of CI, since they
+       would test a build script.
+     - run 017
+     - fixed
+   * - R55
+     - The stage's paths through the spares showed only the reset and
+       ``distance_charged`` paths through the OAI21's third input, so the
+       new pT paths were never measured.
+     - minor
+     - ``make count-paths`` also reports the worst paths from the pT flops
+       through the spares at SS and FF with the sign-off's parasitics.
+     - ``make count-paths`` (run 017)
+     - fixed
+   * - R56
+     - The plan's wording: ``c06_r3`` takes two inverted inputs and one true,
+       not three and one, and three pT flops reach their next scan flop
+       through a hold buffer.
+     - minor
+     - Corrected.
+     - the plan
+     - fixed
+

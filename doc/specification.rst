@@ -837,6 +837,12 @@ mode and are seen at no functional port. A fix that takes a spare flop
 rewires its data pin only. The spare plan (Plover-PFTAU release 1.3: spare
 cells and metal ECOs) gives the mix, the grid and the metal-only ECO stage.
 
+Release 1.5 makes the count's cut with eleven spare gates of release 1.4,
+seven of cluster ``c07_r3`` and two each of ``c06_r3`` and ``c08_r3``, by new
+wires only (Plover-PFTAU release 1.5: the charged count's 2 GeV cut). Its
+hand-off list of spares marks these eleven as used, and the ECO stage refuses
+a spare that is not free.
+
 Sizes
 =====
 
@@ -1015,6 +1021,24 @@ case at every period. On the grade's RTL at 833 ps the sign-off's coverage is
 941 ps (Plover-PFTAU design review, R33), and its mutant check catches 29 of 30
 and 19 of 20 in control logic, with release 1.1's two survivors, the read word
 and the cone's region gate (run 012).
+
+Release 1.5's testbench takes ``eco_count/tb.patch`` after release 1.1's
+patch and compares the count with release 1.5's model, which keeps the 2 GeV
+cut as a constant of its own, apart from the RTL's package, so that a wrong
+cut in the RTL shows in every run. The ``seeds`` run gives release 1.1's first
+charged-count region its new counts (4, 3, 1, 1, 1 and 1, where release 1.1
+counts 7, 7, 3, 1, 2 and 2, since its softer tracks have pT 4 to 10) and adds
+two regions at the cut. In the first, six seeds hold in turn tracks of pT 7
+and 8, only tracks under 8, eight tracks of 8 to 14 among three softer ones,
+a track of 8 with a cluster, a track of 7 with a cluster, and nothing, for
+counts of 2, 1, 7, 2, 1 and 1. In the second, with ``SEED_PT_MIN`` at 4, a
+seed of 40 takes a track of 8 and one of 7, a seed of 8 counts itself but not
+its track of 7, a seed of 7 counts nothing, and a seed of 6 whose radius
+holds the seed of 40 counts 2. Each region's counts are checked by number as
+well as against the model. The ``operands`` run adds a lower link factor of 40
+with a cluster of ET 16383, whose lower bound is then held at its limit, so
+the track beside it stays unlinked (Plover-PFTAU design review, R33). The
+benches of releases 1.0 to 1.4 do not have these cases.
 
 Measured results
 ================
