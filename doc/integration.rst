@@ -280,6 +280,75 @@ clocked about 50 ps below their gate, later than the functional flops around
 them, so a short new path into one can be tight for hold: the rehearsal's was
 +8.8 ps at FF, and the cluster's spare delay cell can add more.
 
+Release 1.5, the charged count's 2 GeV cut
+==========================================
+
+Release 1.5 is release 1.4 with one change of function, made in metal alone:
+the charged count in ``tau_data[55:53]`` counts a kept track of the signal
+cone only when its pT is at least 8 (2 GeV). A softer track still adds its pT
+to the signal sum, and the seed counts under the same rule, so at the default
+``SEED_PT_MIN`` every seed counts itself. The count is then the number of
+tracks above 2 GeV in the cone, which is what the identification after the
+sorter wants: soft pile-up tracks no longer lift a three-prong tau into the
+four-or-more class. Releases 1.1 to 1.4 count every kept track in the cone,
+and release 1.0 sends zeros. The cut is a constant of the design, not a
+register, and the register map is unchanged.
+
+Everything else is release 1.4's: cells and their places, fill, clock trees,
+scan chains, ports, pins, pin order, outline, supply mesh and LEF, and the
+tau word, latency and region rate. The Liberty views have release 1.1's pins.
+A parent that placed release 1.4 takes release 1.5 with no change to its
+floorplan or its wiring, and with new GDS and netlist. The figures are from
+run 017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.5
+     - Release 1.4
+     - Release 1.1
+   * - Setup and hold slack, SS and FF
+     - +38.4 ps, +7.1 ps
+     - +38.4 ps, +7.1 ps
+     - +34.5 ps, +6.7 ps
+   * - Full, partial and idle standard-cell power (TT)
+     - 7.489, 3.281, 0.727 mW
+     - 7.485, 3.280, 0.727 mW
+     - 7.307, 3.174, 0.600 mW
+   * - Partial load and idle against full load
+     - 43.81%, 9.71%
+     - 43.82%, 9.71%
+     - 43.44%, 8.21%
+   * - Spares left free
+     - 749 of 760
+     - 760
+     - none
+
+Which release to take
+---------------------
+
+Release 1.5 is the one to take for a trigger whose identification counts
+tracks above 2 GeV; release 1.4 stays the one for a trigger that wants every
+track in the cone. Both have the same spares, less the eleven that release
+1.5 uses.
+
+The spares that remain
+----------------------
+
+Release 1.5 takes eleven spare gates: both NAND2, both NOR2, the AOI21, the
+OAI21 and one inverter of cluster ``c07_r3`` (column 7, row 3, beside the
+cone's pipeline), and one NAND2 and one NOR2 of each of ``c06_r3`` and
+``c08_r3``. No spare flop or spare clock gate is used, and all ten gates stay
+closed. The hand-off list ``pftau_spares.csv`` of release 1.5 has a ``state``
+column, ``free`` or ``used``, read from the final DEF's connections, and the
+ECO stage stops on a change list that takes a spare that is not free
+("spare ... is in use already"). Around ``c07_r3`` the nearest NAND2, NOR2,
+AOI21 and OAI21 are in the neighbouring clusters, and every site is still
+within 17.3 um of a free spare of each type (the TIEHI, as in release 1.4);
+the 20 um rule was release 1.4's and is reported, not held, after a fix.
+
 Clocks
 ======
 

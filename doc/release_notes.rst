@@ -2,6 +2,170 @@
 Plover-PFTAU release notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with the charged count's 2 GeV cut, made as a
+metal-only functional ECO: the count in ``tau_data[55:53]`` takes a kept
+track of the signal cone only when its pT is at least 8 (2 GeV). No cell was
+added, removed, moved or resized, and only signal wires and vias on M1 to M7
+changed. Clocks, constraints, ports, pins, pin order, outline, supply mesh,
+limits, register map, latency and region rate are release 1.4's, and the LEF
+and the Liberty views' pins are release 1.1's. Run 017 signed it off with ``--record`` (SIGNOFF PASS).
+
+.. list-table::
+   :widths: 30 70
+
+   * - Version
+     - 1.5 (1.4 with the charged count's 2 GeV cut)
+   * - Block
+     - ``pftau``, ``CLUSTERS`` 20, five 64x64 register-file macros
+   * - Die, pins, macros, supply
+     - as release 1.1; the LEF is equal to release 1.1's
+   * - Function and testbench
+     - release 1.1's with the patches in ``eco_count/`` (RTL, model and
+       bench)
+   * - Spares
+     - release 1.4's 760 cells, of which 11 are used and 749 free
+   * - Sign-off runs
+     - run 017 (``--record``)
+
+What changed and why
+--------------------
+
+The identification after the sorter wants the number of tracks above 2 GeV
+in the cone. Releases 1.1 to 1.4 count every kept track, and soft tracks in
+the cone, most of them from pile-up, read a three-prong tau as a
+four-or-more one. From release 1.5 a softer track still adds its pT to the
+signal sum but not to the count, and the seed counts under the same rule, so
+at the default ``SEED_PT_MIN`` every seed counts itself and a seed under 2 GeV
+(possible only with ``SEED_PT_MIN`` written below 8) does not. The cut is the
+package constant ``CHARGED_PT_MIN``, not a register.
+
+The cut sits on the cone's shared charged tag of the add stage
+(``add_charged``), which now takes ``distance_charged`` and ``distance_pt >=
+8``, so the six lanes share it. Eleven spare gates of release 1.4 make it, in
+clusters ``c07_r3`` (seven) and ``c06_r3`` and ``c08_r3`` (two each): an OR of
+``distance_pt[13:3]`` from the flops' inverted outputs and the true copies at
+``add_pt``, and an OAI21 and an inverter in front of the tag's data pin
+(``eco_count/count.eco``). No spare flop is used and all ten spare clock gates
+stay closed. The plan (Plover-PFTAU release 1.5: the charged count's 2 GeV
+cut) gives every decision with its reason, and the design review lists what
+the reviews found (M1 to M4, R52 to R56).
+
+``signoff/pftau_count.toml`` starts from release 1.4's final layout and keeps
+its ports, pins, pin order, outline, placement, base layers, clock tree and
+the M8 and M9 mesh; ``logic`` is not kept, and ``equiv`` against the patched
+RTL resynthesized and ``rtl`` against the patched RTL prove the change. It
+plants the cut at 7, at 9 and as a strict comparison as faults, and the bench
+catches each.
+
+Measured results
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Target
+     - Limit
+     - Release 1.5
+     - 1.4
+     - Run
+   * - Cells added, removed, resized, moved
+     - none
+     - 0, 0, 0, 0; 30 nets rerouted
+     - 
+     - 017
+   * - Setup slack, ``func``, SS
+     - 0 ps, and no worse than release 1.1's +34.5 ps
+     - +38.4 ps
+     - +38.4
+     - 017
+   * - Hold slack, both modes, FF
+     - 0 ps, and no worse than release 1.1's +6.7 ps
+     - +7.1 ps
+     - +7.1
+     - 017
+   * - Through the new logic, SS and FF
+     - 0 ps
+     - +366.7 ps setup, +48.6 ps hold; from the pT flops +563.4 and +54.3 ps
+     - 
+     - 017
+   * - Partial-load standard-cell power
+     - 45% of full load, and one point under it
+     - 43.81% (3.281 of 7.489 mW, TT)
+     - 43.82%
+     - 017
+   * - Idle standard-cell power
+     - 15% of full load
+     - 9.71% (0.727 mW, TT)
+     - 9.71%
+     - 017
+   * - The spares' own power, full, partial and idle
+     - 0.05 mW
+     - 0.027, 0.025, 0.025 mW
+     - 0.025
+     - 017
+   * - Flops behind clock gates
+     - 90%, and release 1.1's 99.0%
+     - 99.04% (7,247 of 7,317)
+     - 99.04%
+     - 017
+   * - SLVT cells
+     - 32% or less
+     - 5.84%
+     - 5.84%
+     - 017
+   * - Static drop
+     - 3%
+     - 1.06% (VDD), 1.02% (VSS)
+     - 1.06%
+     - 017
+   * - Remaining spares' worst distance, per type
+     - reported (release 1.4's 20 um rule is not held)
+     - 17.3 um (TIEHI); NAND2, NOR2 and AOI21 16.0 um, OAI21 17.1 um, all
+       four emptied in ``c07_r3`` only
+     - 17.3
+     - 017
+   * - Scan shift through every chain
+     - every chain shifts
+     - pass, 16 chains, 7,317 flops, the 50 spare flops off the chains
+     - pass
+     - 017
+   * - Four-state reset check, both reset orders
+     - no control output unknown after reset
+     - pass
+     - pass
+     - 017
+   * - Spare clock gates
+     - closed unless opened by the change
+     - all 10 closed, 5 flops behind each
+     - 10
+     - 017
+   * - Bench coverage, lines and branches
+     - 90%, and release 1.1's 100% and 96.3%
+     - 100% and 96.31%
+     - 
+     - 017
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20; release 1.1's two survivors
+     - 
+     - 017
+
+What stays open
+---------------
+
+* Eleven spares are used, and in ``c07_r3`` no NAND2, NOR2, AOI21 or OAI21
+  is left, so a later fix near the cone's pipeline takes those types from the
+  clusters next to it, 16 um away.
+* The cut has no mutant of the sign-off's own draw, which cannot be steered
+  onto it; the three planted faults stand in for it.
+* Every item that release 1.4 leaves open stands: the spare flops and gates
+  are not tested by scan, a spare flop is clocked late and tight for hold,
+  and release 1.1's own items.
+
 Release 1.4
 ===========
 

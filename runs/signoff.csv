@@ -37,6 +37,25 @@ pftau_1200,setup_slack_ns,0.032035
 pftau_1200,synth_cells,33797
 pftau_1200,timed_endpoints,30256
 pftau_1200,wire_length_um,222349
+pftau_count,bench_clusters,20
+pftau_count,bench_latency_cycles,98
+pftau_count,bench_region_candidates,44
+pftau_count,bench_region_cycles,52
+pftau_count,cell_area_um2,6146.05
+pftau_count,core_area_um2,12756.7
+pftau_count,die_area_um2,13279.9
+pftau_count,excepted_endpoints,1631
+pftau_count,exceptions,18
+pftau_count,hold_slack_ns,0.007118
+pftau_count,latency_at_16_clusters_cycles,90
+pftau_count,max_delays_ns,16.341
+pftau_count,period_ns,0.941
+pftau_count,power_mw,27.5192
+pftau_count,region_overhead_cycles,8
+pftau_count,setup_slack_ns,0.03836
+pftau_count,synth_cells,33253
+pftau_count,timed_endpoints,30256
+pftau_count,wire_length_um,222669
 pftau_eco,bench_clusters,20
 pftau_eco,bench_latency_cycles,98
 pftau_eco,bench_region_candidates,44
