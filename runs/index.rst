@@ -203,9 +203,23 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 7,317 (1.4)
      - Run 016: release 1.4 from a clean checkout
 
+   * - 017
+     - 20
+     - release 1.5 (the charged count's 2 GeV cut by eleven spares of release
+       1.4, metal only), SIGNOFF PASS with ``--record``
+     - +38.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,317
+     - Run 017: release 1.5, the charged count's 2 GeV cut as a metal-only
+       ECO
+
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco``, of run 010 for ``pftau_1200`` and of
-run 013 for ``pftau_spares`` and ``pftau_spares_eco`` and of run 015 for
-``pftau_spares_gated`` and ``pftau_spares_gated_eco``,
+run 013 for ``pftau_spares`` and ``pftau_spares_eco``, of run 015 for
+``pftau_spares_gated`` and ``pftau_spares_gated_eco`` and of run 017 for
+``pftau_count``,
 written by the sign-off command's ``--record``. Run 005's record check compared against
 run 004's figures, and later runs compare against run 006's.
