@@ -120,6 +120,7 @@ equivalence with the resynthesized RTL  equivalent                              
 setup and hold (sign-off), SS and FF    +38.4 ps, +7.1 ps                            +38.4 ps, +7.1 ps
 through the spares, SS and FF           +366.7 ps, +48.6 ps                          
 from the pT flops, SS and FF            +563.4 ps, +54.3 ps                          
+signal wire (sign-off)                  222,669 um, 110 um more                      222,559 um
 power, full, partial, idle (TT)         7.489, 3.281 (43.81%), 0.727 mW (9.71%)      7.485, 3.280, 0.727
 the spares' own power                   0.0274, 0.0254, 0.0247 mW                    0.0247 mW
 gating share                            99.04%                                       99.04%
@@ -139,7 +140,7 @@ final database at one corner a session with the sign-off's parasitics. The
 worst setup path through the spares at SS starts at the core reset
 synchronizer and passes the OAI21's third input; the worst from the pT flops
 starts at ``distance_pt[8]``. The plan expected at least 300 ps and more than
-45 ps. The spares' own power is higher at full load than in release 1.4,
+45 ps, and about 130 um of new wire. The spares' own power is higher at full load than in release 1.4,
 since eleven of them now switch with the count's tag.
 
 ``make count-spread`` on the final DEF, with the used spares left out:

@@ -216,6 +216,18 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - Run 017: release 1.5, the charged count's 2 GeV cut as a metal-only
        ECO
 
+   * - 018
+     - 20
+     - release 1.5's own target from a clean checkout with the release bars
+       (releases 1.0, 1.1 and 1.4 rebuilt for its start), SIGNOFF PASS
+     - +38.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,317
+     - Run 018: release 1.5 from a clean checkout
+
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco``, of run 010 for ``pftau_1200`` and of
 run 013 for ``pftau_spares`` and ``pftau_spares_eco``, of run 015 for
