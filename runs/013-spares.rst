@@ -168,9 +168,8 @@ Not run here
 ------------
 
 The project's own equivalence check proved release 1.3's final netlist equal
-to release 1.1's RTL (``build/pftau_spares/equiv``)::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+to release 1.1's RTL (``build/pftau_spares/equiv``), with ``scan_en`` held at
+0; the checker's own verdict line is in its log there.
 
 Releases 1.0, 1.1 and 1.2 were not rebuilt or signed off in this run, and the
 hand-off views of release 1.3, the equivalence and scan checks of the
