@@ -449,3 +449,16 @@ the larger part of what remains. The activity comes from the simulation of
 the final netlist, which also gives the gated nets their (zero) activity.
 The block's figures, setup and hold, gating share, counts, spread and LEF are
 compared with releases 1.1 and 1.3 in the run record.
+
+The first fix
+-------------
+
+Release 1.5 is the first release that puts spares to use in the function: the
+charged count's 2 GeV cut takes eleven spare gates of release 1.4 from three
+clusters, by new wires only. Its plan (Plover-PFTAU release 1.5: the charged
+count's 2 GeV cut) gives the cells and clusters. From release 1.5 the hand-off
+list gives each spare's state, free or used, read from the final DEF's
+connections, and the ECO stage stops on a change list that takes a spare that
+is not free. The 20 um reach is this plan's rule for a layout with every
+spare free; after a fix the remaining spares' worst distance per type is
+reported without a bar, with the clusters that a type was emptied in named.
