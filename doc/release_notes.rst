@@ -16,9 +16,10 @@ cloned commit 0da510d and ran release 1.5's own target, ``make signoff-count
 SIGNOFF_FLAGS=--release``, which rebuilt releases 1.0, 1.1 and 1.4 with their
 recorded netlists, made release 1.5 on release 1.4's routed layout and ended
 in SIGNOFF PASS with the release bars, with the project's own checks passing
-in the same command, in 42 minutes. The whole ``make signoff`` of all eight
-configurations was not run for this release; releases 1.0 to 1.4 stand on
-run 016.
+in the same command, in 42 minutes. Release 1.4 and its rehearsal were
+signed off again in the same clone with the release bars (SIGNOFF PASS). The
+whole ``make signoff`` of all eight configurations was not run for this
+release; releases 1.0 to 1.3 stand on run 016.
 
 .. list-table::
    :widths: 30 70

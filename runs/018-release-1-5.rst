@@ -66,18 +66,40 @@ SLVT 5.84%, scan shift with the 50 spare flops off the chains, both orders of
 the four-state check, and the views read back with the LEF and the Liberty
 pins equal to release 1.1's.
 
+Release 1.4 and its rehearsal
+-----------------------------
+
+In the same clone, after the command above, ``make signoff-spares-gated
+SIGNOFF_FLAGS=--release`` signed release 1.4 and its rehearsal off again,
+since the ECO stage that the rehearsal runs gained the stop on a spare in use.
+It took 52 minutes and ended with exit status 0:
+
+::
+
+   16:08:37 PASS  record       21 of 21 items passed, 0 s
+   16:08:39 SIGNOFF PASS pftau_spares_gated: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   16:36:41 PASS  record       21 of 21 items passed, 0 s
+   16:36:42 SIGNOFF PASS pftau_spares_gated_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4's own checks gave run 015's figures (every site within 20 um of
+each spare type, ten gates closed, 760 spares in the list, 43.82% and 9.71%,
+scan with the spare flops off the chains, the LEF equal to release 1.1's), and
+the rehearsal rebuilt with run 015's netlist and DEF (``1698e96b...``,
+``05509b34...``), passed equivalence, the gate check with its one open gate,
+power at 43.97% and 9.95%, scan and the four-state check.
+
 What was not run
 ----------------
 
 The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off all eight
 configurations, was not run for release 1.5: at about 26 minutes a sign-off
-here it would take some four hours. Releases 1.0, 1.1 and 1.4 were rebuilt in
-this run with their recorded netlists, and releases 1.2 and 1.3 and both
-rehearsals in run 017's build, with theirs; their last release sign-off is
+here it would take some four hours. Releases 1.0 and 1.1 were rebuilt in this
+run with their recorded netlists, and releases 1.2 and 1.3 and release 1.3's
+rehearsal in run 017's build, with theirs; their last release sign-off is
 run 016. Since then their configurations and build scripts are unchanged
 except the ECO stage, which gained its stop on a spare in use and under which
-both rehearsals rebuilt with their recorded netlists and DEFs (run 017). Of
-their own checks, the spread and list scripts gained options that their
+release 1.3's rehearsal rebuilt with its recorded netlist and DEF (run 017).
+Of their own checks, the spread and list scripts gained options that their
 targets do not give, and the ECO path script a setting that release 1.1's
-target does not set; those own checks of releases 1.1, 1.3 and 1.4 were not
-run again.
+target does not set; the own checks of releases 1.1 and 1.3 were not run
+again.

@@ -219,7 +219,8 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
    * - 018
      - 20
      - release 1.5's own target from a clean checkout with the release bars
-       (releases 1.0, 1.1 and 1.4 rebuilt for its start), SIGNOFF PASS
+       (releases 1.0, 1.1 and 1.4 rebuilt for its start), then release 1.4
+       and its rehearsal again; SIGNOFF PASS for all three
      - +38.4
      - 0
      - +7.1
