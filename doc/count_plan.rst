@@ -128,8 +128,8 @@ one inverter. That empties four types in this one cluster. The two remaining
 reductions of each kind come from its neighbours in the same row, one NAND2
 and one NOR2 from each of ``c06_r3`` and ``c08_r3``, which keep one of each.
 ``c08_r3`` stands on the true pT nets on their way to ``add_pt``, so it takes
-bits 12 and 13 and forms the second OR; ``c06_r3`` takes bits 9 to 11 from
-the QN nets 12 um to its east.
+bits 12 and 13 and forms the second OR; ``c06_r3`` takes bits 9 and 10 from
+their QN nets and bit 11 from its true net, 12 to 16 um to its east.
 
 A fix this wide must empty a type somewhere. We empty each type in one
 cluster only, and in none of its neighbours. Two emptied neighbours, or an
