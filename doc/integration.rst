@@ -299,8 +299,9 @@ scan chains, ports, pins, pin order, outline, supply mesh and LEF, and the
 tau word, latency and region rate. The Liberty views have release 1.1's pins.
 A parent that placed release 1.4 takes release 1.5 with no change to its
 floorplan or its wiring, and with new GDS and netlist. The figures are from
-run 017; run 018 signed release 1.5 off from a clean checkout (release notes,
-Release 1.5).
+run 017; run 018 signed release 1.5 off from a clean checkout by its own
+target, and run 019 with all eight configurations (release notes, Release
+1.5).
 
 .. list-table::
    :header-rows: 1

@@ -229,6 +229,19 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 7,317
      - Run 018: release 1.5 from a clean checkout
 
+   * - 019
+     - 20
+     - ``make signoff`` from a clean checkout with the release bars: releases
+       1.0 to 1.5 and both rehearsals, SIGNOFF PASS for all eight, every
+       recorded netlist kept
+     - +38.4 (1.5)
+     - 0
+     - +7.1 (1.5)
+     - 0
+     - 0
+     - 7,317 (1.5)
+     - Run 019: all eight configurations from a clean checkout
+
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco``, of run 010 for ``pftau_1200`` and of
 run 013 for ``pftau_spares`` and ``pftau_spares_eco``, of run 015 for
