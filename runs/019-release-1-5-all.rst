@@ -109,7 +109,8 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of 9e1a60f with an empty home folder in 8
-minutes, beside the start of this run.
+minutes, beside the start of this run, and on a clean clone of 5474844, the
+commit that added this record, in 7 minutes.
 
 What was not run
 ----------------
