@@ -36,7 +36,10 @@ review of release 1.5's plan and change list, which worked the order's cases
 through the plan, the RTL patch and the change list, checked each named net's
 polarity in release 1.4's netlist, evaluated the trial netlist's new gates
 for every pT pattern, and simulated copies of the bench and model on the
-patched RTL and the trial netlist, without running the sign-off.
+patched RTL and the trial netlist, without running the sign-off. R57 to R63
+are findings on release 1.5 as delivered, each with its failing case: one of
+the RTL's assertions in shift mode and six of the interface and integration
+notes.
 
 Coverage names the testbench runs, selected by ``+test=NAME``, and the RTL
 assertions. Every run also compares each region with the reference model and
@@ -775,5 +778,68 @@ from 12 to 20 against the fixed schedule by reading.
      - minor
      - Corrected.
      - the plan
+     - fixed
+   * - R57
+     - Shift mode entered with a region past cycle 41 of its schedule stops
+       the simulation of release 1.5's RTL on the cone's seed copy assertion
+       at the first shift edges, at 20 and at 12 clusters, because every
+       clock gate is open and the seed copies load every cycle. The other
+       three assertions were armed the same way and did not look at
+       ``scan_en`` either.
+     - serious
+     - In release 1.5's RTL patch ``scan_en`` disarms all four until the next
+       reset, and none judges while it is high. No logic changes.
+     - ``core_reset`` run, two shift entries (run 020)
+     - fixed
+   * - R58
+     - A core reset whose E3 is the edge of a tau word leaves that word on
+       ``tau_data`` with ``tau_valid`` low until E4, and a read whose
+       ``cfg_ack`` would rise just after F3 leaves its data on ``cfg_rdata``
+       until F4. The interface said the ports held or cleared.
+     - minor
+     - The interface (Ports, Register port, Register-port reset alone and
+       Edges at a glance) and the specification's description of the
+       testbench's checks give both cases.
+     - the interface
+     - fixed
+   * - R59
+     - ``STATUS.busy`` had no edges, while a read returns the values just
+       before its access edge.
+     - minor
+     - The ``STATUS`` table gives its rising and falling edges.
+     - the interface
+     - fixed
+   * - R60
+     - A region whose last words are transferred at R4 starts at R4 even when
+       a region started a few cycles before the reset, which the start
+       spacing rule did not allow for.
+     - minor
+     - A core reset clears the spacing (Region start).
+     - the interface
+     - fixed
+   * - R61
+     - Nothing said that shift mode can be entered with regions in flight,
+       or that both resets must follow it.
+     - minor
+     - The interface and the integration notes (Scan) say both.
+     - the interface
+     - fixed
+   * - R62
+     - Software that stops the traffic with one stream a region ahead waits
+       for ``STATUS.busy`` to read 0 for ever, because that region waits for
+       its partner.
+     - minor
+     - Software stops both streams after the same region.
+     - the interface
+     - fixed
+   * - R63
+     - The integration notes gave release 1.0's ``clk`` arrivals (290 ps at
+       SS) as the insertion delay, while release 1.4's tree, which release
+       1.5 keeps, arrives later, so a parent balanced to them gives up hold
+       margin at its port registers.
+     - serious
+     - The Clocks table gives release 1.5's arrivals and offsets from the
+       sign-off's clocks check.
+     - the sign-off's ``clocks`` on release 1.5 (run 020)
      - fixed
 

@@ -298,9 +298,10 @@ Everything else is release 1.4's: cells and their places, fill, clock trees,
 scan chains, ports, pins, pin order, outline, supply mesh and LEF, and the
 tau word, latency and region rate. The Liberty views have release 1.1's pins.
 A parent that placed release 1.4 takes release 1.5 with no change to its
-floorplan or its wiring, and with new GDS and netlist. The figures are from
-run 017; run 018 signed release 1.5 off from a clean checkout by its own
-target, and run 019 with all eight configurations (release notes, Release
+floorplan or its wiring, and with new GDS and netlist. Its clock arrivals,
+which are release 1.4's too, are in section Clocks. The figures are from
+run 017. Run 020 signed release 1.5 off from a clean checkout by its own
+target, with the RTL and testbench as delivered (release notes, Release
 1.5).
 
 .. list-table::
@@ -388,27 +389,33 @@ times the block with them sees the insertion delay as it is.
      - ``cfg_clk`` port registers off the mean, at most
      - Run
    * - SS
-     - 290 ps
-     - 15.5 ps
-     - 107 ps
-     - 7.6 ps
-     - 007
+     - 284.9 ps
+     - 9.3 ps
+     - 107.1 ps
+     - 7.5 ps
+     - 020
    * - TT
-     - 206 ps
-     - 4.7 ps
-     - 75 ps
+     - 202.2 ps
+     - 5.4 ps
+     - 75.0 ps
      - 3.3 ps
-     - 007
+     - 020
    * - FF
-     - 161 ps
-     - 6.7 ps
-     - 58 ps
+     - 156.9 ps
+     - 7.5 ps
+     - 57.8 ps
      - 1.3 ps
-     - 007
+     - 020
 
-The arrivals are the sign-off's clocks check in run 007, the mean over the
-registers of each clock, and the offsets are over the registers at the ports.
-``cfg_clk`` needs no relation to ``clk``.
+The arrivals are release 1.5's, from the sign-off's clocks check in run 020,
+the mean over the registers of each clock, and the offsets are over the
+registers at the ports in functional mode. Release 1.4 has the same tree.
+Releases 1.0 to 1.3 have trees of their own. Release 1.0's ``clk`` arrived at
+290, 206 and 161 ps at SS, TT and FF (run 007), so a parent balanced to it
+feeds ``clk`` 5.1, 3.8 and 4.1 ps too early for release 1.5, which the tau
+outputs' hold margin at the parent's registers pays for. Release 1.1's and
+the grade's arrivals are in section Release 1.2, and these notes do not give
+release 1.3's. ``cfg_clk`` needs no relation to ``clk``.
 
 Port budgets
 ============
@@ -652,7 +659,10 @@ chain that was short of the others, so chains 1 to 10 begin with a flop of the
 cone unit, reached by a buffered scan wire from the chain's first release 1.0
 flop. The parent
 connects ``scan_in`` and ``scan_out`` to its test controller and drives
-``scan_en`` low in functional operation and during reset. The project's scan
+``scan_en`` low in functional operation and during reset. Shift mode can be
+entered at any time, and after it the parent applies both resets, as at
+power-up, before functional operation resumes (Plover-PFTAU interface, section
+Scan). The project's scan
 check shifted every chain through the final netlist of run 007 and passed.
 
 Supply and IR drop
@@ -873,3 +883,11 @@ These are the known limits of the block as delivered, each with its reason.
        chains stay within one flop of each other.
      - Their scan wires are buffered and meet the slew limits, and the shift
        check passes on every chain. Their shift paths keep more than 6 ns of setup slack (run 008).
+   * - The RTL of releases 1.0 to 1.4 stops a simulation on the cone's seed
+       copy assertion when shift mode is entered with a region in flight.
+     - Their assertions are armed by a reset and do not look at
+       ``scan_en``, while shift mode opens every clock gate. Release 1.5's
+       RTL disarms them while ``scan_en`` is high and until the next reset.
+     - A chip-level scan simulation of those releases' RTL enters shift mode
+       from idle, or runs without assertions. Their netlists are not
+       affected.

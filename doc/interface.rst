@@ -109,8 +109,9 @@ Ports
      - 64
      - ``clk``
      - south
-     - Tau word. It holds the last word while ``tau_valid`` is low, and is 0
-       from E4 of a core reset until the first word after it.
+     - Tau word. It holds the last word while ``tau_valid`` is low, except
+       that at E3 of a core reset it can take a word that is not delivered.
+       It is 0 from E4 of a core reset until the first word after it.
    * - ``tau_last``
      - out
      - 1
@@ -244,7 +245,8 @@ Region start
 ------------
 
 A region starts one cycle after the later of its two last words, and never
-sooner than ``P`` cycles after the previous region's start. The start is the
+sooner than ``P`` cycles after the previous region's start. A core reset
+clears this spacing. The start is the
 cycle that begins at the edge transferring the later last word, unless the
 previous start was less than ``P`` cycles before. The arrival rate is defined
 by the spacing of successive regions' last words, which are at least ``P``
@@ -361,8 +363,8 @@ changes. With ``clk`` running at 941 ps and both domains out of reset:
 ``cfg_ack`` stays high until the request level inside the port has been low
 for four ``cfg_clk`` cycles after ``cfg_req`` fell and the core's done level
 has been seen low. ``cfg_rdata`` holds the data of the last read until the next
-read is acknowledged, and a write leaves it unchanged. The only other change is
-a register-port reset, which clears it to 0 (see Resets). Every address is
+read is acknowledged, and a write leaves it unchanged. The only other changes
+come from a register-port reset, at F3 and F4 (see Resets). Every address is
 acknowledged, including unused and read-only ones.
 
 Registers
@@ -440,8 +442,11 @@ there. Writes to ``ID`` are ignored.
      - ``STATUS``
    * - 0
      - busy
-     - Read only. 1 while an accepted input word has not been played out or a
-       started region has not sent its ``tau_last`` word.
+     - Read only. It rises one cycle after the edge that transfers a
+       region's first word on either stream, and falls one cycle after the
+       edge that transfers the ``tau_last`` word of the last region in the
+       block. A null word counts as a first word, and a region that waits for
+       the other stream keeps the bit at 1.
    * - 1
      - track overflow
      - Set when a track object is dropped. Sticky, cleared by writing 1.
@@ -559,8 +564,8 @@ is transferred after ``cfg_ack`` rises uses the new one. A region never uses
 part of each, and once one region has used the new value every later region
 does. Each write stands
 alone, so a region can see the first of two successive writes and not the
-second. To change several registers for the same region, software stops the
-traffic and waits until ``STATUS.busy`` reads 0.
+second. To change several registers for the same region, software stops both
+streams after the same region and waits until ``STATUS.busy`` reads 0.
 
 Resets
 ======
@@ -616,9 +621,11 @@ Core reset alone
 Register-port reset alone
 -------------------------
 
-* ``cfg_ack`` falls just after F3. The internal request level falls at F4,
-  and ``cfg_rdata`` is cleared to 0 at F4. The core sees the request fall and
-  drops its done level.
+* ``cfg_ack`` is low from just after F3, also for an access whose
+  ``cfg_ack`` would rise then. At F3 ``cfg_rdata`` can take the data of a
+  read whose ``cfg_ack`` the reset masks, and it is 0 from F4. The internal
+  request level falls at F4. The core sees the request fall and drops its
+  done level.
 * The core keeps processing, and its configuration and ``STATUS`` are kept.
   It performs no register access from P4 to Q3, so an access whose request
   level reached the core before the reset is either performed before P4 or
@@ -654,7 +661,8 @@ Edges at a glance
      - just after A0 + 3
    * - ``cfg_rdata``
      - to 0 at F4
-     - takes the data of a read at the edge at which ``cfg_ack`` rises
+     - takes the data of a read at the edge at which ``cfg_ack`` rises, or
+       at F3 for a read whose ``cfg_ack`` the reset masks
 
 Requests that meet
 ==================
@@ -734,3 +742,8 @@ Scan
 gate open. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
 never mix the two clocks, and their lengths come from the stitched netlist.
 ``scan_en`` must be 0 in functional operation and during reset.
+
+Shift mode can be entered at any time, also with regions in flight. It
+replaces the state of every functional register, so the regions in flight,
+the configuration and the handshake state are lost, and both resets must be
+applied before functional operation resumes.

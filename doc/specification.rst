@@ -961,14 +961,19 @@ Every run also checks the latency bound, six consecutive tau words with
 each reset, the register handshake edges of Plover-PFTAU interface (section
 Register port) for every access that no reset disturbs, and that ``cfg_rdata``
 holds while ``cfg_ack`` is high. The release 1.1 testbench also checks in
-every run that ``tau_data`` holds between words and is 0 after a core reset
-until the first word, and that ``cfg_rdata`` changes only at a read's
-acknowledge and is 0 after a port reset until the next read's acknowledge. The
-RTL carries four assertions, armed once a
+every run that ``tau_data`` holds between words and is 0 from E4 of a core
+reset until the first word after it, and that ``cfg_rdata`` changes only at a
+read's acknowledge and is 0 from F4 of a register-port reset until the next
+read's acknowledge. Neither check judges the value just after E3 or F3, where
+``tau_data`` can take a word that is not delivered and ``cfg_rdata`` the data
+of a read whose ``cfg_ack`` the reset masks (Plover-PFTAU interface, section
+Resets). The RTL carries four assertions, armed once a
 reset has acted: no SRAM address is read and written in one cycle, no
 candidate bank takes a charged and a neutral write in one cycle, a start comes
 only for a complete input bank, and each cone lane's seed copy holds from its
-first use to its tau word. All twelve runs pass on the RTL at 20 clusters, and
+first use to its tau word. Shift mode loads every register whatever its
+enable, so in release 1.5's RTL none of them judges while ``scan_en`` is high,
+and ``scan_en`` disarms them until the next reset. All twelve runs pass on the RTL at 20 clusters, and
 ``make sizes`` runs all twelve at 12 and 16 clusters from a copy of the
 package, where the latency is 90 and 94 cycles against bounds of 92 and 100,
 and a region takes 44 and 48 cycles, its candidates plus eight. The release
@@ -1038,7 +1043,16 @@ holds the seed of 40 counts 2. Each region's counts are checked by number as
 well as against the model. The ``operands`` run adds a lower link factor of 40
 with a cluster of ET 16383, whose lower bound is then held at its limit, so
 the track beside it stays unlinked (Plover-PFTAU design review, R33). The
-benches of releases 1.0 to 1.4 do not have these cases.
+``core_reset`` run ends with two entries into shift mode with regions in
+flight. Three full regions are sent, and both clocks stop low in the cycle
+after edge S + 44 of the first, when the lanes hold their seed copies and the
+sums run (S + 64 in the second entry). The chains then shift for 100 cycles at
+10 ns with random ``scan_in``, both resets follow at their power-up lengths
+with the clocks at their own periods, ``STATUS`` must read 0 and three more
+regions must match the model. The run then reads every configuration register
+at its reset value. The checks of each side pause from the clock stop until
+its reset window has begun. The benches of releases 1.0 to 1.4 do not have
+these cases.
 
 Measured results
 ================

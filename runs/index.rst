@@ -242,6 +242,19 @@ area of cells and macros, from the sign-off where it ran, else from the flow's r
      - 7,317 (1.5)
      - Run 019: all eight configurations from a clean checkout
 
+   * - 020
+     - 20
+     - release 1.5's own target from a clean checkout with the release bars,
+       with its assertions disarmed in shift mode and the ``core_reset``
+       run's shift entries; SIGNOFF PASS, run 017's netlist and DEF kept
+     - +38.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,317
+     - Run 020: release 1.5 with its assertions disarmed in shift mode
+
 ``signoff.csv`` beside this table holds the main figures of run 006 for
 ``pftau``, of run 008 for ``pftau_eco``, of run 010 for ``pftau_1200`` and of
 run 013 for ``pftau_spares`` and ``pftau_spares_eco``, of run 015 for
