@@ -132,3 +132,10 @@ release 1.5's RTL and bench patches changed, and releases 1.0 to 1.4 keep
 run 019's sign-off. Their RTL keeps the four assertions as they were, so a
 simulation of releases 1.0 to 1.4 that enters shift mode with a region in
 flight still stops on the cone's assertion.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit 8b61efc with an empty home
+folder in 12 minutes, among it release 1.5's bench and coverage checks and
+its runs at 12 and 16 clusters with the shift entries.
